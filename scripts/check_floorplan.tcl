@@ -321,7 +321,8 @@ for {set i 0} {$i < [llength $tracks]} {incr i $reserved_every} {
     lappend reserved [lindex $tracks $i]
 }
 
-# Free span that each reserved track needs: the die height less macros.
+# Free span that each reserved track needs: the die height less macros. A
+# track that crosses a macro may stop short of each macro edge by the pin gap.
 set macro_spans {}
 foreach inst [macro_instances] {
     set box [$inst getBBox]
@@ -345,7 +346,7 @@ foreach x $reserved {
     foreach span $macro_spans {
         lassign $span mx0 mx1 my0 my1
         if {$x + $half > $mx0 && $x - $half < $mx1} {
-            set need [expr {$need - ($my1 - $my0)}]
+            set need [expr {$need - ($my1 - $my0) - 2 * round($reserved_pin_gap * $dbu)}]
         }
     }
     set have [expr {[dict exists $covered $x] ? [dict get $covered $x] : 0}]

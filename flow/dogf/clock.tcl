@@ -8,6 +8,17 @@ open_stage $build_dir/place.odb
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The probe buffer's output pin and supply shapes lie on met3 to met5, so the
+# detailed router refuses its net (DRT-0155). It is kept out of every repair,
+# and any that placement left becomes the plain buffer of the same size.
+set_dont_use sky130_fd_sc_hd__probec_*
+set plain_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+foreach inst [[block] getInsts] {
+    if {[string match sky130_fd_sc_hd__probec_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $plain_buffer
+    }
+}
+
 #------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------

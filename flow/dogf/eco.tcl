@@ -15,6 +15,7 @@ open_stage $eco_start
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use sky130_fd_sc_hd__probec_*
 
 #------------------------------------------------------------------------------
 # Parasitics of the routed start

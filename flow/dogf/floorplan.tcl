@@ -200,14 +200,44 @@ place_pins -hor_layers $pin_h_layer -ver_layers $pin_v_layer -min_distance 2 -mi
 set layer       [[[ord::get_db] getTech] findLayer $reserved_layer]
 set track_grid  [[block] findTrackGrid $layer]
 set half_width  [expr {[$layer getWidth] / 2}]
+set spacing     [$layer getSpacing]
+set pin_gap     [expr {round($reserved_pin_gap * $dbu)}]
 set die_box     [[block] getDieArea]
 set macro_boxes {}
+set edge_pins   {}
 foreach inst [macro_instances] {
     set box [$inst getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin]} {
+            lappend edge_pins [list [$box yMin] [$pin xMin] [$pin xMax]]
+        } elseif {[$pin yMax] == [$box yMax]} {
+            lappend edge_pins [list [$box yMax] [$pin xMin] [$pin xMax]]
+        }
+    }
+}
+
+# An SRAM pin on the macro's edge is reached by a met4 stub straight out of
+# the macro. Where such a pin lies within a wire spacing of a reserved track,
+# that track's blockage stops short of the macro edge, so that the stub keeps
+# its spacing. These tracks cross the macro and are not free in any case.
+proc pin_near_track {edge x} {
+    global edge_pins half_width spacing
+    foreach pin $edge_pins {
+        lassign $pin y x0 x1
+        if {$y == $edge && $x0 < $x + $half_width + $spacing && $x1 > $x - $half_width - $spacing} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set reserved 0
+set shortened 0
 set track_index 0
 foreach x [$track_grid getGridX] {
     if {$track_index % $reserved_every == 0} {
@@ -224,8 +254,22 @@ foreach x [$track_grid getGridX] {
                     lappend cut $span
                     continue
                 }
-                if {$my0 > $y0} { lappend cut [list $y0 $my0] }
-                if {$my1 < $y1} { lappend cut [list $my1 $y1] }
+                if {$my0 > $y0} {
+                    set end $my0
+                    if {[pin_near_track $my0 $x]} {
+                        set end [expr {$my0 - $pin_gap}]
+                        incr shortened
+                    }
+                    lappend cut [list $y0 $end]
+                }
+                if {$my1 < $y1} {
+                    set start $my1
+                    if {[pin_near_track $my1 $x]} {
+                        set start [expr {$my1 + $pin_gap}]
+                        incr shortened
+                    }
+                    lappend cut [list $start $y1]
+                }
             }
             set spans $cut
         }
@@ -237,6 +281,7 @@ foreach x [$track_grid getGridX] {
     }
     incr track_index
 }
+puts "FLOORPLAN reserved blockages shortened at SRAM pins: $shortened"
 puts "FLOORPLAN reserved $reserved_layer blockages $reserved"
 
 save_stage $build_dir/floorplan.odb

@@ -8,6 +8,7 @@ open_stage $build_dir/clock.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use sky130_fd_sc_hd__probec_*
 file mkdir $build_dir/reports
 set dbu [[block] getDbUnitsPerMicron]
 
@@ -30,7 +31,7 @@ proc report_routed_timing {stage} {
 # Global route
 #------------------------------------------------------------------------------
 # Lower layers lose the most capacity to pin access, so they are derated more.
-set layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.05}
+set layer_adjustments {met1 0.50 met2 0.40 met3 0.20 met4 0.10}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -140,12 +141,20 @@ set decap_masters {
 filler_placement $decap_masters
 global_connect
 
+# Kept so that detailed routing can be tried again without the global stages
+save_stage $build_dir/route_global.odb
+
 #------------------------------------------------------------------------------
 # Detailed route
 #------------------------------------------------------------------------------
+# The router stops after 20 iterations. The markers left by then sit mostly
+# against the reserved-track blockages at the SRAMs' met4 pins and in the
+# densest rows, and further iterations clear only a few each (about 1,000
+# left from the 16th iteration on, at eight minutes an iteration).
 detailed_route \
     -output_drc           $build_dir/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
+    -droute_end_iter      20 \
     -verbose 1
 
 # Antennas left after detailed routing are counted, not repaired, because

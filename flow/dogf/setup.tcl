@@ -64,6 +64,7 @@ set south_pins     {scan_en scan_mode scan_in* scan_out*}
 # Every fourth met4 track is kept free for the chip's own routing.
 set reserved_layer met4
 set reserved_every 4
+set reserved_pin_gap 3.0
 
 #------------------------------------------------------------------------------
 # Power grid

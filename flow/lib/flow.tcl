@@ -58,9 +58,25 @@ proc set_corner_rc {} {
         foreach {via resistance} $vias {
             set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * $scale}]
         }
+
+        # Placement estimates take these values too. set_wire_rc -layer would
+        # read the technology LEF's own values, which give about half the
+        # capacitance that global routing then finds. Signals average the
+        # layers of each direction, clock nets take met3 and met4.
+        set rc [dict create]
+        foreach {layer capacitance resistance} $layers {
+            dict set rc $layer [list [expr {$resistance * $scale}] [expr {$capacitance * $scale}]]
+        }
+        lassign [dict get $rc met1] r1 c1
+        lassign [dict get $rc met2] r2 c2
+        lassign [dict get $rc met3] r3 c3
+        lassign [dict get $rc met4] r4 c4
+        set_wire_rc -corner $corner -signal \
+            -h_resistance [expr {($r1 + $r3) / 2.0}] -h_capacitance [expr {($c1 + $c3) / 2.0}] \
+            -v_resistance [expr {($r2 + $r4) / 2.0}] -v_capacitance [expr {($c2 + $c4) / 2.0}]
+        set_wire_rc -corner $corner -clock \
+            -h_resistance $r3 -h_capacitance $c3 -v_resistance $r4 -v_capacitance $c4
     }
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
 }
 
 #------------------------------------------------------------------------------
