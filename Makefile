@@ -168,15 +168,17 @@ check-scan-bad: $(FLOW_DIR)/stitch.odb
 #------------------------------------------------------------------------------
 # Clock tree, routing and stream
 #------------------------------------------------------------------------------
-.PHONY: cts route route-picture final gds
+.PHONY: cts global_route route route-picture final gds
 
 cts: $(FLOW_DIR)/clock.odb
+global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
+$(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/global_route.odb constraints/func.sdc))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.

@@ -1,0 +1,150 @@
+# =============================================================================
+# global_route.tcl : dogf global routing, repair, antennas and decap
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage $build_dir/clock.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use sky130_fd_sc_hd__probec_*
+file mkdir $build_dir/reports
+set dbu [[block] getDbUnitsPerMicron]
+
+# The shared stage report estimates placement parasitics first, so routing
+# reports through this one, which keeps the parasitics in force.
+proc report_routed_timing {stage} {
+    global build_dir
+    set report $build_dir/reports/$stage.timing.rpt
+    file delete $report
+    report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 >> $report
+    report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts [format "TIMING %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+#------------------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------------------
+# Lower layers lose the most capacity to pin access, so they are derated more.
+# Adjustments of 0.50, 0.40, 0.20 and 0.10 still overflowed after 50 extra
+# iterations of the router.
+set layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.05}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+
+# Overflow is judged from the router's markers. A tile on a macro is mostly
+# under the macro's obstruction, and its overflow is the access to a pin on
+# the macro's edge, which the detailed router reaches from outside. Overflow
+# anywhere else stops the stage.
+set macro_boxes {}
+foreach inst [macro_instances] {
+    lappend macro_boxes [$inst getBBox]
+}
+set pin_tiles 0
+set congested {}
+set category [[block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    foreach direction [$category getMarkerCategories] {
+        foreach marker [$direction getMarkers] {
+            set box [$marker getBBox]
+            set on_macro 0
+            foreach macro_box $macro_boxes {
+                if {[$box xMax] >= [$macro_box xMin] && [$box xMin] <= [$macro_box xMax] &&
+                    [$box yMax] >= [$macro_box yMin] && [$box yMin] <= [$macro_box yMax]} {
+                    set on_macro 1
+                }
+            }
+            if {$on_macro} {
+                incr pin_tiles
+            } else {
+                lappend congested [format "%s at (%.1f, %.1f) %s" [$direction getName] \
+                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$marker getComment]]
+            }
+        }
+    }
+}
+puts "ROUTE overflow macro_pin_tiles $pin_tiles congested_tiles [llength $congested]"
+foreach line [lrange $congested 0 19] {
+    puts "ROUTE congested $line"
+}
+# A few isolated tiles with an overflow of one track are left to the detailed
+# router. Many of them point to a placement fault, and stop the stage.
+set congestion_limit 50
+if {[llength $congested] > $congestion_limit} {
+    flow_error "global routing overflows in [llength $congested] tiles away from the macro pins"
+}
+
+estimate_parasitics -global_routing
+report_routed_timing global_route
+
+#------------------------------------------------------------------------------
+# Repair on global-route parasitics
+#------------------------------------------------------------------------------
+set setup_margin 0.0
+set hold_margin  0.03
+
+# The parasitics stay those of the global routes while the routes are open
+# for incremental update, so nothing is estimated again inside this block.
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin $hold_margin
+read_constraints $func_sdc
+apply_padding
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+# The ratio margin leaves room for the detailed router's own detours. Diodes
+# only, because a jumper is built on the layer above and met5 carries no
+# signal.
+set diode_master sky130_fd_sc_hd__diode_2
+
+apply_padding
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+
+# The antenna repair places its diodes without the padding, so the cells
+# beside them are legalised again with it.
+global_route -start_incremental
+apply_padding
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+global_connect
+check_antennas -report_file $build_dir/reports/antenna_global.rpt
+
+estimate_parasitics -global_routing
+report_routed_timing global_route_repaired
+write_guides $build_dir/route.guide
+
+#------------------------------------------------------------------------------
+# Decap
+#------------------------------------------------------------------------------
+# Decap cells go in ahead of detailed routing, because placed later their
+# shapes can break spacing to wires already routed. The narrow fill cells
+# close the gaps that no combination of decap widths fits.
+set decap_masters {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+filler_placement $decap_masters
+global_connect
+
+save_stage $build_dir/global_route.odb
+
