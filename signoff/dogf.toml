@@ -60,6 +60,36 @@ modes      = ["shift"]
 input_ns   = [0.0, 10.0]
 output_ns  = [0.0, 10.0]
 
+# Clock-domain crossings: the object FIFO between core_clk and obj_clk, and
+# the reset synchronisers (dogf Interface Specification, sections 6 and 7)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_objout.u_fifo.write_gray", "u_objout.u_fifo.read_gray",
+          "u_objout.u_fifo.write_bin[4]", "u_objout.u_fifo.read_bin[4]"]
+reason = "Gray pointers of the object FIFO; the top bit of each binary pointer is the same register as the Gray pointer's top bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_objout.u_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only at entries that the synchronised write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+reason = "asynchronous core reset into its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["obj_rst_n"]
+to     = ["u_objout.u_obj_reset.stage"]
+reason = "asynchronous object-port reset into its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage[1]", "u_objout.u_obj_reset.stage[1]"]
+reason = "each domain's synchronised reset also clears the FIFO pointers of the other side through a synchroniser of that side"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -20,6 +20,87 @@ foreach inst [[block] getInsts] {
 }
 
 #------------------------------------------------------------------------------
+# Clock gate copies
+#------------------------------------------------------------------------------
+# A gate that drives hundreds of flops over a few hundred microns would get a
+# subtree of its own, two buffer levels deep below the gate. Each such gate is
+# copied instead, so that every copy drives one group of nearby flops
+# directly and the copies are leaves of the main tree. Groups are made by
+# halving the flops' spread along its longer side.
+set gate_group_size  16
+set gate_master      [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+proc location_groups {items size reach} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($dx, $dy) <= $reach} {
+        return [list $items]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+                   [location_groups [lrange $sorted $half end] $size $reach]]
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc group_centre {group} {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+set gate_copies 0
+set dbu [[block] getDbUnitsPerMicron]
+foreach gate [[block] getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    $gate swapMaster $gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        pin_location $iterm
+    }]
+    set groups [location_groups $sinks $gate_group_size [expr {80 * $dbu}]]
+    lassign [group_centre [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set copy_index 0
+    foreach group [lrange $groups 1 end] {
+        incr copy_index
+        set name "[$gate getName]_copy_$copy_index"
+        set copy [odb::dbInst_create [block] $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create [block] "[$gated_net getName]_copy_$copy_index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [group_centre $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+global_connect
+puts "CLOCK gate copies: $gate_copies"
+
+#------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------
 # The tree builder gives block masters a macro tree of their own, which clocks
@@ -37,7 +118,9 @@ dict for {master type} $sram_master_types {
 # The tree's own non-default rule is left off, because timing repair on a
 # tree that carries one stops with ODB-0445. The clock rule is applied below.
 # The dummy loads are left out because the tree builder finds no physical
-# master for them (CTS-0118).
+# master for them (CTS-0118). Only the two root nets are listed, so that the
+# gated nets, each a gate copy with its group of flops, get no tree of their
+# own.
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_split_buffer  sky130_fd_sc_hd__clkbuf_8
@@ -48,7 +131,8 @@ clock_tree_synthesis \
     -buf_list     $clock_buffers \
     -sink_clustering_enable \
     -dont_use_dummy_load \
-    -apply_ndr    none
+    -apply_ndr    none \
+    -clk_nets     {core_clk obj_clk}
 
 dict for {master type} $sram_master_types {
     $master setType $type
@@ -99,6 +183,15 @@ proc clock_nets {} {
     return $found
 }
 
+proc get_db_iterm {name} {
+    set slash [string last / $name]
+    return [[[block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 set split_nets 0
 foreach net [clock_nets] {
     set sink_pins {}
@@ -114,9 +207,14 @@ foreach net [clock_nets] {
         }
     }
     if {[llength $sink_pins] && $others} {
-        insert_buffer -net [$net getName] -load_pins $sink_pins -buffer_cell $leaf_split_buffer \
-            -buffer_name clkbuf_split_$split_nets -net_name clknet_split_$split_nets
-        incr split_nets
+        set items [lmap pin $sink_pins {pin_location [get_db_iterm $pin]}]
+        foreach group [location_groups $items 8 [expr {60 * $dbu}]] {
+            lassign [group_centre $group] x y
+            insert_buffer -net [$net getName] -load_pins [lmap item $group {iterm_name [lindex $item 0]}] \
+                -buffer_cell $leaf_split_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_split_$split_nets -net_name clknet_split_$split_nets
+            incr split_nets
+        }
     }
 }
 puts "CLOCK mixed nets split: $split_nets"
@@ -217,6 +315,7 @@ file mkdir $build_dir/reports
 set out [open $build_dir/reports/clock.tree.rpt w]
 puts $out $tree_report
 close $out
+
 
 #------------------------------------------------------------------------------
 # Timing repair

@@ -14,12 +14,12 @@ file mkdir $build_dir/reports
 #------------------------------------------------------------------------------
 # Detailed route
 #------------------------------------------------------------------------------
-# The router stops after 4 iterations. Markers left then are listed and
+# The router stops after 15 iterations. Markers left then are listed and
 # cleared by ECO.
 detailed_route \
     -output_drc           $build_dir/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
-    -droute_end_iter      4 \
+    -droute_end_iter      15 \
     -verbose 1
 
 # Antennas left after detailed routing are counted, not repaired, because
