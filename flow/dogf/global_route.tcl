@@ -119,8 +119,12 @@ apply_padding
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 
 # The antenna repair places its diodes without the padding, so the cells
-# beside them are legalised again with it.
+# beside them are legalised again with it. Each diode loads a net that was
+# repaired without it, and the first routed run had 872 pins over the slew
+# limit, most of them on such nets, so the nets are repaired again.
 global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -cap_margin 20 -slew_margin 10
 apply_padding
 detailed_placement
 global_route -end_incremental -allow_congestion
