@@ -12,6 +12,7 @@ SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
 STAMP_DIR    := $(FLOW_DIR)/stamps
 LOG_DIR      := $(FLOW_DIR)/logs
+HANDOFF_DIR  := $(FLOW_DIR)/handoff
 KIT_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS   := $(foreach m,$(SRAMS),$(FLOW_DIR)/views/$(m).lef $(FLOW_DIR)/views/$(m).lib)
@@ -157,6 +158,10 @@ ci: model cases-current signoff-function check-reset check-reset-bad ci-place ch
 check-scan: $(FLOW_DIR)/stitch.odb
 	scripts/check_scan.sh $(FLOW_DIR)/stitch.v build/scan_check
 
+# The same shift through the final netlist, clock tree and repairs included
+check-scan-final: $(HANDOFF_DIR)/$(DESIGN).v
+	scripts/check_scan.sh $(HANDOFF_DIR)/$(DESIGN).v build/scan_final
+
 # The same check must fail on a netlist with one chain link broken
 check-scan-bad: $(FLOW_DIR)/stitch.odb
 	@mkdir -p build/scan_bad
@@ -210,9 +215,25 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/gds.time
 
 #------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
+.PHONY: handoff
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/dogf/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/dogf/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	for corner in slow fast; do cp $(FLOW_DIR)/final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).v
+
+#------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-.PHONY: check-manufacturing check-manufacturing-bad clock-report port-timing signoff
+.PHONY: check-scan-final check-manufacturing check-manufacturing-bad clock-report port-timing signoff
 
 check-manufacturing: $(FLOW_DIR)/final.odb
 	MANUFACTURING_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_manufacturing.tcl \
@@ -237,7 +258,7 @@ port-timing: $(FLOW_DIR)/final.odb
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed signoff"; \
-	for check in check-scan check-reset check-manufacturing check-manufacturing-bad clock-report port-timing; do \
+	for check in handoff check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report port-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
