@@ -173,18 +173,29 @@ check-scan-bad: $(FLOW_DIR)/stitch.odb
 #------------------------------------------------------------------------------
 # Clock tree, routing and stream
 #------------------------------------------------------------------------------
-.PHONY: cts global_route route route-picture final gds
+.PHONY: cts global_route route eco route-picture final-picture final gds
 
 cts: $(FLOW_DIR)/clock.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/global_route.odb constraints/func.sdc))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb constraints/func.sdc))
+# The closing ECO repairs timing and design rules on routed parasitics.
+$(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
+
+$(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
+	@start=$$(date +%s); \
+	ECO_START=$(FLOW_DIR)/route.odb ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@ \
+	  $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/eco.time
+
+$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.
 $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_picture.tcl
@@ -192,6 +203,11 @@ $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_pictur
 	  > $(LOG_DIR)/route_picture.log 2>&1
 
 route-picture: $(FLOW_DIR)/reports/congestion.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/dogf/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/dogf/final_picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+
+final-picture: $(FLOW_DIR)/final.png
 
 KIT_REF      := $(PDK_ROOT)/sky130A/libs.ref
 STREAM_LEFS  := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \

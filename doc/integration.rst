@@ -109,20 +109,24 @@ look-ahead.
 6. Hand-off Views
 =================
 
-The views in the table below are built by the Makefile from a clean
-checkout. Timing through the SRAMs rests on their typical-only views and is
-an estimate.
+The views in the table below are built by ``make handoff`` from a clean
+checkout into ``build/flow/handoff/``. Timing through the SRAMs rests on
+their typical-only views and is an estimate.
 
 =========  =======================================================================
 View       Content
 =========  =======================================================================
 GDS        Layout of the routed block
-LEF        Abstract with the pins, met1 to met4 obstructions with the free
-           reserved tracks left open, and the met5 supply pins
-Liberty    Timing model at ss_100C_1v60 and ff_n40C_1v95
-Netlist    Gate-level Verilog of the routed block, scan chains included
+LEF        Abstract with the pins and the met5 supply pins; every used layer
+           is obstructed whole, so the free reserved tracks are not yet
+           open in it
+Liberty    Timing model at ss_100C_1v60 and ff_n40C_1v95, each written in a
+           session with only its own corner loaded
+Netlist    Gate-level Verilog of the routed block, scan chains included,
+           with and without supply pins
 SPEF       Parasitics of the routed block at maximum and minimum RC
-SDC        Constraints of the block for functional and shift mode
+SDC        Functional constraints as the flow reads them; the shift mode's
+           are ``constraints/shift.sdc``
 =========  =======================================================================
 
 7. Layout

@@ -465,6 +465,13 @@ Every register group of eight bits or more that shares an enable is gated by
 scan_en. This includes the pipeline stages whose enable is the inverse of
 stall, and the registers behind a gate have no enable mux.
 
+The clock stage puts the gates at the leaves of the tree. Each gate is
+copied, as sky130_fd_sc_hd__sdlclkp_4, once for every group of at most 16 of
+its flops within 80 um, and each copy drives its group directly. The tree is
+then built on core_clk and obj_clk alone, with the gate copies among its
+sinks. A gate with several hundred flops would otherwise get two buffer
+levels of its own below it.
+
 8.2 Scan
 --------
 

@@ -77,6 +77,12 @@ lines.
 3. Diagnosis
 ============
 
+The routed layout (``make final-picture``) is shown below.
+
+.. image:: r07_final.png
+   :width: 60%
+
+
 The clock tree is the largest fault. At placement parasitics the trial tree
 of this run reached 3.51 ns to 5.05 ns. The tree is nine buffers deep from
 the pin to a flop behind a clock gate. The pin buffer drives 1.4 mm of trunk
@@ -86,8 +92,13 @@ H-tree follow, and each large gate gets two levels of its own below it
 (0.55 ns). After routing, leaf nets of up to 26 flops on met1 and met2 gave
 clock pin slews up to 0.74 ns at the typical corner, against 150 ps.
 
-The detailed router cleared 50,893 markers to 6,170 in four iterations at
-about four minutes each. The met4 markers at the SRAM pins of run r06 are
+The picture shows the standard cells packed into the middle third of the
+spine, between about 1,100 um and 2,000 um of height, while the spine's
+north and south ends stay nearly empty. Global placement spreads the cells
+only to its target density of 0.60, so the lanes' logic for the northern
+and southern banks sits far from them and the rows in the middle are the
+densest. The detailed router cleared 50,893 markers to 6,170 in four
+iterations at about four minutes each. The met4 markers at the SRAM pins of run r06 are
 gone (4 left). What remains is mostly met1 shorts and spacing in the dense
 rows, which the router was still clearing when it stopped. Those shorts
 also make LVS fail.
@@ -138,6 +149,10 @@ The next run takes these changes.
 * The detailed router gets 15 iterations.
 * The crossing schemes (FIFO pointers, FIFO words, reset synchronisers) are
   listed in ``signoff/dogf.toml``.
+* In shift mode the FIFO synchronisers' functional D pins lose their hold
+  check, since scan_en selects the scan input while shifting.
+* Still to be tried: a lower placement density, so that the cells spread
+  along the spine towards the banks.
 
 6. Not Done
 ===========

@@ -5,3 +5,10 @@ r03_place,f52fd5c,place,0.275,0.000,0.051,,,405000,first placement meeting setup
 r04_scan,e6bda72,place,0.256,0.000,0.051,,,,eight chains of 952 stitched; ideal clocks
 r05_clock_route_trial,39afb79,clock,0.139,0.000,0.044,,,,trial; insertion 3.303 ns and skew 0.664 ns
 r05_clock_route_trial,39afb79,global_route,-3.754,-1415.894,-0.192,98,,,trial of the route stage; wire delay
+r06_route_trial,5919c9d,global_route,-3.941,-1325.645,-0.199,109,,,trial; placement estimates from the technology LEF's layer values
+r06_route_trial,5919c9d,route,,,,,970,,trial; 20 router iterations in 2.5 h; database not kept
+r07_first_route,3318799,place,-0.774,-56.135,0.058,,,,estimates from the kit's layer values; ideal clocks
+r07_first_route,3318799,clock,-0.051,-0.051,0.036,,,,placement parasitics; tree 3.51 to 5.05 ns
+r07_first_route,3318799,global_route,-2.294,-46.402,-0.077,0,,,after repair and antenna diodes
+r07_first_route,3318799,route,,,,,6170,,four router iterations
+r07_first_route,3318799,final,-1.112,-56.438,-0.294,,1614,555928,whole signoff run FAIL; drc from the kit deck; cell area as signoff reports it

@@ -7,73 +7,94 @@ lanes update every cell, a raster labeler groups the dynamic cells into
 8-connected clusters, a moment unit sums their statistics, and a resolution
 unit sends centroid, velocity and covariance of up to 32 clusters to the
 safety-processor interface. The block is one flat level on sky130hd with ten
-kit SRAMs, closed at 79 MHz (core_clk) with a 50 MHz object port (obj_clk).
+kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
+(obj_clk).
 
-![Placed dogf block](doc/images/dogf_placed_small.png)
+![Routed dogf block](doc/images/dogf_routed_small.png)
 
-The design is placed but not yet routed, and it is **not signed off**.
+The block is routed and streamed to GDS, and a whole `signoff` run has been
+made on it. It is **not signed off**: the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from commit e6bda72 unless its run says otherwise.
-Timing after placement uses ideal clocks and the typical-only SRAM view with a
-10% derate, so it is an estimate.
+The routed figures come from run r07 (RTL at 747b70c, flow at 3318799), the
+first whole sign-off run. SRAM timing rests on the kit's typical-only view
+with a 10% derate, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 36,000 | 34,158 at eight lanes | runs/r01_synthesis.rst |
-| Setup at ss_100C_1v60, core_clk 12.658 ns, obj_clk 20 ns | WNS >= 0 | +0.256 ns, TNS 0 (placed, stitched) | runs/r04_scan.rst |
-| Hold at ff_n40C_1v95 | >= 0 with 50 ps uncertainty | +0.051 ns (placed, stitched) | runs/r04_scan.rst |
+| Cells | about 36,000 | 34,158 at eight lanes after synthesis | runs/r01_synthesis.rst |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -1.112 ns, 232 endpoints, TNS -56.6 ns (routed, extracted) | runs/r07_first_route.rst |
+| Hold at ss, tt and ff | >= 0 with 50 ps uncertainty | -0.294 ns (func), -2.313 ns (shift, before the shift SDC fix) | runs/r07_first_route.rst |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench workload run |
 | Object list latency | <= 2,400 core_clk cycles | 976 | bench workload run |
-| Outline | height / width 1.33 | 2314.02 x 3077.28 um (1.3298) | runs/r03_place.rst |
-| Starting utilization | 45% | 45.05% | runs/r03_place.rst |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | 3.303 ns, 0.664 ns on a trial tree (placement parasitics) | runs/r05_clock_route_trial.rst |
-| Static IR drop | 3% per rail | not measured | |
-| Scan | eight balanced chains | 8 x 952 flops, one lockup latch; shift simulation passes | runs/r04_scan.rst |
-| Shift mode at 40 ns | setup and hold >= 0 | +16.4 / +0.299 ns (ss), +18.2 / +0.051 ns (ff), ideal clocks | runs/r04_scan.rst |
-| Manufacturability rules | zero violations on the routed database | not checked, no routed database | |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI |
+| Outline | height / width 1.33 | 2314.02 x 3077.28 um (1.3298) | runs/freeze.rst |
+| Starting utilization | 45% | 45.05% | runs/freeze.rst |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 5.795 ns, 1.862 ns | runs/r07_first_route.rst |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.628 ns, 0.111 ns | runs/r07_first_route.rst |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.057% (vccd1), 0.059% (vssd1), fed at the met5 block pins | runs/r07_first_route.rst |
+| Power | recorded | 114.4 mW on the workload at tt_025C_1v80 | runs/r07_first_route.rst |
+| Scan | eight balanced chains | 8 x 952 flops, one lockup latch; shift simulation passes on the final netlist | runs/r07_first_route.rst |
+| Clock trunk below met3 | none | 6.8 mm of trunk wire on met1 and met2 | runs/r07_first_route.rst |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | runs/r07_first_route.rst |
+| Reserved met4 tracks | no block shape | 317 SRAM pin stubs on tracks that cross an SRAM | runs/r07_first_route.rst |
+| Routing and DRC | clean | 5,815 router markers, 1,614 deck violations, 262 LVS shorts | runs/r07_first_route.rst |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | CI, r07 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r07 |
 
 ## Closed and open
 
-Closed at this commit:
+Closed:
 
-- The full RTL at eight lanes passes all twelve bench runs against the
-  reference model's lists, the coverage bars and the mutant bars (`signoff
-  run --only lock,design,bench,coverage,mutants`).
-- Eight scan chains are stitched, and the scan shift simulation passes through
-  every chain.
-- The placed design meets setup and hold with ideal clocks, and `signoff run
-  --early` on it passes.
-- The floorplan check, the four-state reset check and the scan shift check
-  pass, and each is seen to fail on its bad input in `tests/cases/`.
+- The full RTL at eight lanes passes all twelve bench runs, on the RTL and
+  on the synthesised and final netlists (`signoff` bench and gatesim), with
+  coverage and mutants above their bars. The RTL is frozen at 747b70c
+  (runs/freeze.rst).
+- Equivalence of the final netlist with the synthesised one and with the RTL,
+  structure, SDC, constraints, exceptions, corners, parasitics, placement,
+  macros, grid, power and static drop pass in the whole `signoff` run.
+- Eight scan chains are stitched, and the project's scan shift simulation
+  passes through every chain on the stitched and the final netlists.
+- The floorplan check, the four-state reset check, the scan shift check and
+  the manufacturability check each fail on their bad inputs in
+  `tests/cases/`.
 
-Open:
+Open, with the figures of run r07:
 
-- Clock trees, routing, GDS and a whole sign-off run. The manufacturability
-  check, the clock report (insertion and skew) and the pin-referenced port
-  timing check are written (`scripts/`) but have not yet run on a routed
-  database. The trial tree misses insertion by 0.30 ns and skew by 0.06 ns,
-  and trial global routes lose setup to wire delay (-3.75 ns), which has not
-  yet been diagnosed path by path (runs/r05_clock_route_trial.rst).
+- Clock tree: core_clk reaches 5.8 ns insertion and 1.9 ns skew against 3.0
+  and 0.6, and leaf nets give clock pin slews up to 0.74 ns at the typical
+  corner. Clock gates copied to the leaves (commit e006070) gave 3.12 to
+  4.47 ns at placement parasitics; no routed run has that tree yet.
+- Setup (-1.1 ns), hold (-0.29 ns in func) and slew (872 pins): the
+  closing ECO stage (`flow/dogf/eco.tcl` with `eco_timing.tcl`) is written
+  and is being brought up; it has not yet produced a routed database.
+- Routing: four router iterations left 5,815 markers, mostly met1 shorts and
+  spacing in the densest rows, which also give the LVS shorts. The routed
+  picture shows the cells packed into the middle third of the spine at the
+  placement density of 0.60.
+- 89 nets break the antenna rule after detailed routing, the worst at SRAM
+  input pins.
+- Clock trunk wire on met1 and met2 (6.8 mm): the detailed router leaves the
+  global route guides, which lie on met3 and met4.
+- Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
+  SRAM, which the SRAM's own met4 already occupies. 259 of 629 reserved
+  tracks are free from edge to edge.
+- Port timing from the core_clk pin: meas_ready misses setup by 2.6 ns and
+  the measurement inputs miss hold by 1.3 ns, because of the tree's
+  insertion delay (doc/design_review.rst, case c).
 - meas_valid is not registered before its first logic: it feeds the skid
   buffer's write enables and the meas_ready flop directly, where the plan asks
-  for a flop first. Placed timing of that path meets the budget.
-- The measurement port budgets count from the mean clock arrival, as the
-  sign-off limits require. A timing check of meas_ready and meas_data from the
-  core_clk pin, with the insertion delay of the tree, is still to be written
-  once the tree exists (doc/design_review.rst).
+  for a flop first.
 - Two mutants survive. The labeler's union-queue stall cannot rise in the
-  whole block, because the moment unit's stall always holds the words first
-  (the union queue peaked at 15 of 32 entries in the double-comb search). The
-  other, `!tail[0]` in the moment unit's `carry_slot`, is equivalent: a SAT
-  proof in Yosys showed that the two values differ only when the word ends no
-  run.
-- Frames with many runs stall the measurement port for the moment table's
-  read-modify-write, 8 cycles per run end: the workload's 64-label frame takes
-  15,585 cycles, 15,073 of them stalled.
+  whole block, because the moment unit's stall always holds the words first.
+  The other, `!tail[0]` in the moment unit's `carry_slot`, is equivalent (a
+  SAT proof in Yosys).
+- The static drop is fed at every met5 block pin. The limit of the
+  specification is shared between the block and the chip, and the chip's
+  share has not been set.
+- The hand-off LEF obstructs every used layer whole, so the free reserved
+  tracks are not open in it yet.
 
 ## Use
 
@@ -84,9 +105,11 @@ through `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-checks, generated cases up to date, `signoff run --only lock,design,bench,mutants`, reset check, flow through placement with the floorplan check, `signoff run --early` |
-| `make synth`, `make floorplan`, `make place` | flow stages, saved under `build/flow/` |
-| `make picture` | `build/flow/place.png` |
+| `make ci` | the test command: model self-checks, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, reset check, flow through placement with the floorplan check, scan shift check, `signoff run --early` |
+| `make place`, `make cts`, `make route`, `make gds` | flow stages, saved under `build/flow/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/handoff/` |
+| `make signoff` | every result from a clean checkout to GDS, the whole `signoff` run and the project's own checks (several hours) |
+| `make picture`, `make final-picture` | placed and routed layout pictures |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 ## Layout of the repository
@@ -97,9 +120,9 @@ through `$PDK_ROOT`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | testbench and behavioural SRAM models |
 | `model/` | bit-exact reference model and case generator |
-| `tests/` | generated cases, bad inputs of the project's checks, reset bench |
+| `tests/` | generated cases, bad inputs of the project's checks, reset and scan benches |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | synthesis and the OpenROAD flow, per stage |
-| `scripts/` | floorplan check and four-state reset check |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table and run records |
+| `scripts/` | the project's own checks: floorplan, reset, scan, manufacturability, clock tree, port timing |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | run table, run records and the sign-off figures |
