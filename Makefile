@@ -185,7 +185,10 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/global_route.odb constraints/func.sdc))
-# The closing ECO repairs timing and design rules on routed parasitics.
+# The closing ECO repairs timing and design rules on routed parasitics. It
+# is not yet part of the chain: the detailed router rejects some of its own
+# wires from the routed database (DRT-1010), so the final stage still reads
+# the route stage's database.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
 	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
 
@@ -195,7 +198,7 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/eco.time
 
-$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb constraints/func.sdc))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.
 $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_picture.tcl

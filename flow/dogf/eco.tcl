@@ -118,40 +118,9 @@ global_route -end_incremental -allow_congestion
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
-# Rerouted long nets can break the antenna rule again, so repair and routing
-# alternate until the check is clean or three rounds have run.
-# Only the new diodes are legalised: a routed cell that moved would leave
-# its wires off its pins. The antenna repair legalises its diodes itself,
-# so the routed cells are locked before it.
-proc lock_routed_cells {} {
-    set cells {}
-    foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-
-proc release_cells {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-set diode_master sky130_fd_sc_hd__diode_2
-set routed_cells [lock_routed_cells]
-apply_padding
-repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-global_route -start_incremental
-apply_padding
-detailed_placement
-global_route -end_incremental -allow_congestion
-release_cells $routed_cells
-check_placement -verbose
-
-# Decap and fill as in the route stage, ahead of each detailed route
+# Antennas are counted, not repaired here. Diodes placed beside locked scan
+# flops broke their padding, and moving a routed cell leaves its wires off
+# its pins (DRT-1010).
 set fill_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
@@ -160,25 +129,13 @@ set fill_masters {
 filler_placement $fill_masters
 global_connect
 
-# Each round of the router also works on the markers left by the route
-# stage, so it is capped like that stage.
-for {set round 1} {$round <= 3} {incr round} {
-    detailed_route \
-        -output_drc           [file rootname $eco_result].drc.rpt \
-        -droute_end_iter      10 \
-        -verbose 1
-    set antenna_nets [check_antennas]
-    if {$antenna_nets == 0} {
-        break
-    }
-    remove_fillers
-    set routed_cells [lock_routed_cells]
-    apply_padding
-    repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-    release_cells $routed_cells
-    filler_placement $fill_masters
-    global_connect
-}
+# The router also works on the markers left by the route stage, so it is
+# capped like that stage.
+detailed_route \
+    -output_drc           [file rootname $eco_result].drc.rpt \
+    -droute_end_iter      10 \
+    -verbose 1
+set antenna_nets [check_antennas]
 puts "ECO antenna_nets $antenna_nets"
 
 apply_padding

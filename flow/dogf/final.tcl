@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage $build_dir/eco.odb
+open_stage $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
