@@ -69,23 +69,18 @@ set_output_delay {*}$obj_outside -min  0.0 $obj_outputs
 # Crossings
 #------------------------------------------------------------------------------
 # The tester clock reaches obj_clk's short tree about 3 ns before core_clk's
-# leaves, so the functional inputs of the FIFO's synchronisers would fail
-# hold here. While shifting, scan_en selects every flop's scan input, so the
-# functional D pins carry nothing. They keep a bound of one period and have
-# no hold check; the scan inputs of the same flops keep theirs.
+# leaves, so the functional inputs of the FIFO's pointer synchronisers would
+# fail hold here. While shifting, scan_en selects every flop's scan input, so
+# the functional D pins carry nothing. They keep a bound of one period and
+# have no hold check; the scan inputs of the same flops keep theirs. The
+# reset copies are constant in this mode and need no entry.
 set write_pointer_sync [get_pins {u_objout.u_fifo.u_write_pointer.*/D}]
 set read_pointer_sync  [get_pins {u_objout.u_fifo.u_read_pointer.*/D}]
-set write_reset_sync   [get_pins {u_objout.u_fifo.u_write_reset.*/D}]
-set read_reset_sync    [get_pins {u_objout.u_fifo.u_read_reset.*/D}]
 
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to $write_pointer_sync  ;# write pointer within one period
 set_false_path -hold                     -from [get_clocks core_clk] -to $write_pointer_sync  ;# D unused while shifting
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks obj_clk]  -to $read_pointer_sync   ;# read pointer within one period
 set_false_path -hold                     -from [get_clocks obj_clk]  -to $read_pointer_sync   ;# D unused while shifting
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to $write_reset_sync    ;# core reset copy within one period
-set_false_path -hold                     -from [get_clocks core_clk] -to $write_reset_sync    ;# D unused while shifting
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks obj_clk]  -to $read_reset_sync     ;# object reset copy within one period
-set_false_path -hold                     -from [get_clocks obj_clk]  -to $read_reset_sync     ;# D unused while shifting
 
 #------------------------------------------------------------------------------
 # Design rules

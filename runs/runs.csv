@@ -12,3 +12,7 @@ r07_first_route,3318799,clock,-0.051,-0.051,0.036,,,,placement parasitics; tree 
 r07_first_route,3318799,global_route,-2.294,-46.402,-0.077,0,,,after repair and antenna diodes
 r07_first_route,3318799,route,,,,,6170,,four router iterations
 r07_first_route,3318799,final,-1.112,-56.438,-0.294,,1614,555928,whole signoff run FAIL; drc from the kit deck; cell area as signoff reports it
+r08_gate_copies,9d73b7b,clock,0.013,0.000,0.037,,,,placement parasitics; 1093 gate copies; tree 3.28 to 4.37 ns
+r08_gate_copies,9d73b7b,global_route,-3.765,-476.195,0.033,0,,,after repair and antenna diodes; buffer chain on a labeler net
+r08_gate_copies,9d73b7b,route,,,,,259,,16 router iterations in 5792 s
+r08_gate_copies,9d73b7b,final,-3.286,-363.026,0.021,,88,564295,whole signoff run; insertion 4.682 ns and skew 0.924 ns

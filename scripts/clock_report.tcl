@@ -163,7 +163,9 @@ foreach clock {core_clk obj_clk} {
             }
             set inst [$iterm getInst]
             set kind [cell_kind [$inst getMaster]]
-            if {$net eq $root && $kind ni {buffer inverter}} {
+            # An antenna diode on the port net is no clock pin.
+            if {$net eq $root && $kind ni {buffer inverter} &&
+                [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
                 dict incr counts direct
             }
             if {$kind in {buffer inverter}} {

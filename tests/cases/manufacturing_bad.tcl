@@ -43,6 +43,7 @@ set nearest ""
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {$inst ne $flop && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_SPACER" &&
+        [$inst getPlacementStatus] ni {LOCKED FIRM} &&
         [$box yMin] == [$flop_box yMin] && [$box xMin] >= [$flop_box xMax] &&
         ($nearest eq "" || [$box xMin] < [[$nearest getBBox] xMin])} {
         set nearest $inst

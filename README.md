@@ -18,30 +18,31 @@ made on it. It is **not signed off**: the open items are listed below and in
 
 ## Targets and results
 
-The routed figures come from run r07 (RTL at 747b70c, flow at 3318799), the
-first whole sign-off run. SRAM timing rests on the kit's typical-only view
-with a 10% derate, so every figure through an SRAM is an estimate.
+The routed figures come from run r08, whose stage scripts are those of the
+landed commit (RTL frozen at 747b70c), and from the whole `signoff` run made
+on it. SRAM timing rests on the kit's typical-only view with a 10% derate,
+so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 36,000 | 34,158 at eight lanes after synthesis | runs/r01_synthesis.rst |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -1.112 ns, 232 endpoints, TNS -56.6 ns (routed, extracted) | runs/r07_first_route.rst |
-| Hold at ss, tt and ff | >= 0 with 50 ps uncertainty | -0.294 ns (func), -2.313 ns (shift, before the shift SDC fix) | runs/r07_first_route.rst |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -3.286 ns, 402 endpoints (routed, extracted) | runs/r08_gate_copies.rst |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | +0.021 ns | runs/r08_gate_copies.rst |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench workload run |
 | Object list latency | <= 2,400 core_clk cycles | 976 | bench workload run |
 | Outline | height / width 1.33 | 2314.02 x 3077.28 um (1.3298) | runs/freeze.rst |
 | Starting utilization | 45% | 45.05% | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 5.795 ns, 1.862 ns | runs/r07_first_route.rst |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.628 ns, 0.111 ns | runs/r07_first_route.rst |
-| Static IR drop | 3% per rail, 4 mW per SRAM | 0.057% (vccd1), 0.059% (vssd1), fed at the met5 block pins | runs/r07_first_route.rst |
-| Power | recorded | 114.4 mW on the workload at tt_025C_1v80 | runs/r07_first_route.rst |
-| Scan | eight balanced chains | 8 x 952 flops, one lockup latch; shift simulation passes on the final netlist | runs/r07_first_route.rst |
-| Clock trunk below met3 | none | 6.8 mm of trunk wire on met1 and met2 | runs/r07_first_route.rst |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | runs/r07_first_route.rst |
-| Reserved met4 tracks | no block shape | 317 SRAM pin stubs on tracks that cross an SRAM | runs/r07_first_route.rst |
-| Routing and DRC | clean | 5,815 router markers, 1,614 deck violations, 262 LVS shorts | runs/r07_first_route.rst |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | CI, r07 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r07 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 4.682 ns, 0.924 ns | runs/r08_gate_copies.rst |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.398 ns, 0.184 ns | runs/r08_gate_copies.rst |
+| Static IR drop | 3% per rail, 4 mW per SRAM | 0.056% (vccd1), 0.059% (vssd1), fed at the met5 block pins | runs/r08_gate_copies.rst |
+| Power | recorded | 123.5 mW on the workload at tt_025C_1v80 | runs/r08_gate_copies.rst |
+| Scan | eight balanced chains | 8 x 952 flops, one lockup latch; shift simulation passes on the final netlist | runs/r08_gate_copies.rst |
+| Clock trunk below met3 | none | 6.3 mm of trunk wire on met1 and met2 | runs/r08_gate_copies.rst |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | runs/r08_gate_copies.rst |
+| Reserved met4 tracks | no block shape | 317 SRAM pin stubs on tracks that cross an SRAM | runs/r08_gate_copies.rst |
+| Routing and DRC | clean | 257 router markers, 88 deck violations, 23 LVS shorts | runs/r08_gate_copies.rst |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | CI, r08 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r08 |
 
 ## Closed and open
 
@@ -52,37 +53,41 @@ Closed:
   coverage and mutants above their bars. The RTL is frozen at 747b70c
   (runs/freeze.rst).
 - Equivalence of the final netlist with the synthesised one and with the RTL,
-  structure, SDC, constraints, exceptions, corners, parasitics, placement,
-  macros, grid, power and static drop pass in the whole `signoff` run.
+  structure, crossings, SDC, constraints, corners, parasitics, placement,
+  macros, grid, power and static drop pass in the whole `signoff` run. Hold
+  meets in both modes at every corner.
 - Eight scan chains are stitched, and the project's scan shift simulation
   passes through every chain on the stitched and the final netlists.
 - The floorplan check, the four-state reset check, the scan shift check and
   the manufacturability check each fail on their bad inputs in
   `tests/cases/`.
 
-Open, with the figures of run r07:
+Open, with the figures of run r08 (all listed in `signoff/pending`):
 
-- Clock tree: core_clk reaches 5.8 ns insertion and 1.9 ns skew against 3.0
-  and 0.6, and leaf nets give clock pin slews up to 0.74 ns at the typical
-  corner. Clock gates copied to the leaves (commit e006070) gave 3.12 to
-  4.47 ns at placement parasitics; no routed run has that tree yet.
-- Setup (-1.1 ns), hold (-0.29 ns in func) and slew (872 pins): the
-  closing ECO stage (`flow/dogf/eco.tcl` with `eco_timing.tcl`) is written
-  and is being brought up; it has not yet produced a routed database.
-- Routing: four router iterations left 5,815 markers, mostly met1 shorts and
-  spacing in the densest rows, which also give the LVS shorts. The routed
-  picture shows the cells packed into the middle third of the spine at the
-  placement density of 0.60.
-- 89 nets break the antenna rule after detailed routing, the worst at SRAM
-  input pins.
-- Clock trunk wire on met1 and met2 (6.8 mm): the detailed router leaves the
+- Clock tree: core_clk reaches 4.68 ns insertion and 0.92 ns skew against
+  3.0 and 0.6 ns, after three different trees (runs r05, r07, r08). Each
+  gate copy drives up to 16 flops, which gives clock pin slews of 205 ps at
+  the typical corner against 150 ps.
+- Setup misses by 3.3 ns on 402 endpoints. The worst paths pass a chain of
+  nine buffers that the repair after the antenna diodes put on one long
+  labeler net. The scan enable net to the gate copies was never repaired
+  (5.65 ns slew).
+- Routing: 257 router markers, 88 deck violations and 23 LVS shorts are
+  left, in the densest rows of the spine. The routed picture shows the cells
+  packed into the middle third of the spine at the placement density of
+  0.60.
+- 118 nets break the antenna rule after detailed routing.
+- Clock trunk wire on met1 and met2 (6.3 mm): the detailed router leaves the
   global route guides, which lie on met3 and met4.
 - Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
   SRAM, which the SRAM's own met4 already occupies. 259 of 629 reserved
   tracks are free from edge to edge.
-- Port timing from the core_clk pin: meas_ready misses setup by 2.6 ns and
-  the measurement inputs miss hold by 1.3 ns, because of the tree's
+- Port timing from the core_clk pin: meas_ready misses setup by 2.4 ns and
+  the measurement inputs miss hold by 1.1 ns, because of the tree's
   insertion delay (doc/design_review.rst, case c).
+- The closing ECO on the routed database (`make eco`) does not run: the
+  detailed router rejects some of the route stage's own wires at SRAM pins
+  (DRT-1010), so the final stage reads the route stage's database.
 - meas_valid is not registered before its first logic: it feeds the skid
   buffer's write enables and the meas_ready flop directly, where the plan asks
   for a flop first.
