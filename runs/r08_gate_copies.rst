@@ -107,9 +107,19 @@ routing        OPEN    257 router markers, 50 shorts
 drc            OPEN    88 deck violations
 lvs            OPEN    23 shorts
 exceptions     FAIL    four shift-mode entries on constant reset copies
+               (passes in the second run)
 ir             PASS    drop under 0.1% on both rails
 power          PASS
 =============  ======  ==================================================
+
+After the run the stale crossing row was taken off the pending list and the
+shift-mode entries on the reset copies were removed. A second whole run on
+the same database, with those changes, passed crossings and exceptions and
+ended as follows. Its figures are in ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF OPEN dogf (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 5. Next
 =======

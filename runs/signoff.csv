@@ -8,7 +8,7 @@ dogf,cell_area_um2,564295
 dogf,core_area_um2,7.00582e+06
 dogf,die_area_um2,7.12089e+06
 dogf,excepted_endpoints,244
-dogf,exceptions,26
+dogf,exceptions,22
 dogf,frame_lane_cycles,4096
 dogf,hold_slack_ns,0.020738
 dogf,max_delays_ns,52.658

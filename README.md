@@ -12,9 +12,9 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block](doc/images/dogf_routed_small.png)
 
-The block is routed and streamed to GDS, and a whole `signoff` run has been
-made on it. It is **not signed off**: the open items are listed below and in
-`signoff/pending`.
+The block is routed and streamed to GDS, and the whole `signoff` run on it
+ends in SIGNOFF OPEN: it is **not signed off**, and every open item is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
