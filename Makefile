@@ -9,7 +9,8 @@ export THREADS
 
 DESIGN       := dogf
 SYNTH_DIR    := build/synth
-FLOW_DIR     := build/flow
+FLOW_DIR     ?= build/flow
+export FLOW_DIR
 STAMP_DIR    := $(FLOW_DIR)/stamps
 LOG_DIR      := $(FLOW_DIR)/logs
 HANDOFF_DIR  := $(FLOW_DIR)/handoff
@@ -252,7 +253,7 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).v
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-.PHONY: check-scan-final check-manufacturing check-manufacturing-bad clock-report port-timing signoff
+.PHONY: check-scan-final check-manufacturing check-manufacturing-bad clock-report signoff
 
 check-manufacturing: $(FLOW_DIR)/final.odb
 	MANUFACTURING_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_manufacturing.tcl \
@@ -269,15 +270,12 @@ check-manufacturing-bad: $(FLOW_DIR)/final.odb
 clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl | tee $(FLOW_DIR)/reports/clock_report.rpt
 
-port-timing: $(FLOW_DIR)/final.odb
-	PORT_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/port_timing.tcl | tee $(FLOW_DIR)/reports/port_timing.rpt
-
 # The whole sign-off run and the project's own checks. Every one runs, and
 # the target fails if any of them fails.
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed signoff"; \
-	for check in handoff check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report port-timing; do \
+	for check in handoff check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \

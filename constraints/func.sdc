@@ -37,35 +37,37 @@ source /opt/signoff/sdc.tcl
 #------------------------------------------------------------------------------
 # core_clk: measurement port
 #------------------------------------------------------------------------------
-# 8.2 ns outside the block, counted from the mean clock arrival at the
-# registers. meas_ready is sampled late by the fusion block across the die.
-set core_outside [at_mean_arrival core_clk]
+# Pin timing: 8.2 ns outside the block from the core_clk pin, so the tree's
+# insertion counts inside the block's 35%. meas_ready is sampled late by the
+# fusion block across the die.
 set meas_inputs  [get_ports {meas_data[*] meas_valid}]
 set meas_outputs [get_ports meas_ready]
 
-set_input_delay  {*}$core_outside -max 8.2 $meas_inputs
-set_input_delay  {*}$core_outside -min 0.0 $meas_inputs
-set_output_delay {*}$core_outside -max 8.2 $meas_outputs
-set_output_delay {*}$core_outside -min 0.0 $meas_outputs
+set_input_delay  -clock core_clk -max 8.2 $meas_inputs
+set_input_delay  -clock core_clk -min 0.0 $meas_inputs
+set_output_delay -clock core_clk -max 8.2 $meas_outputs
+set_output_delay -clock core_clk -min 0.0 $meas_outputs
 
 #------------------------------------------------------------------------------
 # obj_clk: object port
 #------------------------------------------------------------------------------
-set obj_outside  [at_mean_arrival obj_clk]
 set obj_inputs   [get_ports obj_ready]
 set obj_outputs  [get_ports {obj_data[*] obj_valid}]
 
-set_input_delay  {*}$obj_outside -max 9.0 $obj_inputs
-set_input_delay  {*}$obj_outside -min 0.0 $obj_inputs
-set_output_delay {*}$obj_outside -max 9.0 $obj_outputs
-set_output_delay {*}$obj_outside -min 0.0 $obj_outputs
+set_input_delay  -clock obj_clk -max 9.0 $obj_inputs
+set_input_delay  -clock obj_clk -min 0.0 $obj_inputs
+set_output_delay -clock obj_clk -max 9.0 $obj_outputs
+set_output_delay -clock obj_clk -min 0.0 $obj_outputs
 
 #------------------------------------------------------------------------------
 # Scan ports
 #------------------------------------------------------------------------------
 # The chains are idle in this mode, but the ports stay constrained so that no
 # endpoint is left untimed. Chain 7 ends on the obj_clk flops, so its output
-# is timed against obj_clk.
+# is timed against obj_clk. These budgets count from the mean arrival.
+set core_outside [at_mean_arrival core_clk]
+set obj_outside  [at_mean_arrival obj_clk]
+
 set scan_inputs      [get_ports {scan_in[*]}]
 set scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_obj_outputs [get_ports {scan_out[7]}]

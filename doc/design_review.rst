@@ -156,11 +156,12 @@ the testbench described in the dogf Block Specification, section 9.
        out of meas_ready's output path and hide the hold requirement of the
        inputs.
      - Serious
-     - Open. ``scripts/port_timing.tcl`` times meas_* from the core_clk pin
-       with the propagated tree. On a trial tree it gave -1.86 ns of
-       meas_ready setup and -1.42 ns of input hold, so the tree and the
+     - The port budgets count from the block's clock pins (pin timing in
+       the functional constraints), so the tree's insertion lies inside the
+       block's share. On the r08 tree the pin-referenced paths gave -2.38 ns
+       of meas_ready setup and -1.12 ns of input hold, so the tree and the
        port registers still need work.
-     - scripts/port_timing.tcl on the routed database (open)
+     - slack and clocks in the sign-off run (open)
    * - **Five run ends in one word.** A word can end runs in columns 55, 57,
        59, 61 and 63, one more than the stall and the run-end queue were
        sized for.

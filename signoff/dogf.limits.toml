@@ -34,12 +34,14 @@ name = "meas_*"
 modes = ["func"]
 input_ns = [0.0, 8.2]          # 65% of the period on data and valid
 output_ns = [0.0, 8.2]         # ready is sampled late across the die
+against = "pin"                # the clock tree's insertion counts inside the 35%
 
 [[timing.port]]
 name = "obj_*"
 modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+against = "pin"                # budgets at the block's pins, as the timing model shows them
 
 [power]                        # each SRAM macro assumed at 4 mW
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0 }
@@ -52,3 +54,7 @@ max = 2400                     # object list complete after the last word
 figure = "frame_lane_cycles"
 value = "bench_best_frame_cycles * bench_lanes"
 max = 4096                     # 512 cycles a frame at best with 8 lanes
+
+[[goal]]
+figure = "die_area_um2"
+max = 7121000                  # 2314.02 x 3077.28 um at RTL freeze, 45% starting utilization

@@ -40,15 +40,6 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die, core plus margin on every side, is the one held to the aspect ratio:
-# (core_height + 2 margin) = aspect (core_width + 2 margin).
-set margin_term [expr {2.0 * $core_margin * ($aspect - 1.0)}]
-set core_width  [expr {(-$margin_term + sqrt($margin_term * $margin_term + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2.0 * $core_margin}]
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
 

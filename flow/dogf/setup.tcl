@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 
 set design         dogf
 set build_dir      build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set build_dir $::env(FLOW_DIR)
+}
 set synth_netlist  build/synth/dogf.v
 set func_sdc       constraints/func.sdc
 set threads        $::env(THREADS)
@@ -35,9 +38,13 @@ set view_dir       $build_dir/views
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
+# The outline of RTL freeze, held as it stands: a later synthesis can't move
+# it. It was sized at 45% starting utilization and 1.33 height to width.
 set utilization    0.45
 set aspect         1.33
 set core_margin    10.0
+set core_width     2294.02
+set core_height    3057.28
 set macro_halo     20.0
 set macro_edge_gap 60.0
 
