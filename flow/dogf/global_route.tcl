@@ -88,6 +88,18 @@ estimate_parasitics -global_routing
 report_routed_timing global_route
 
 #------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+# Diodes go in ahead of the timing repair, so that the repair sees their load
+# and no net is repaired twice. The ratio margin leaves room for the detailed
+# router's own detours. Diodes only, because a jumper is built on the layer
+# above and met5 carries no signal.
+set diode_master sky130_fd_sc_hd__diode_2
+
+apply_padding
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+
+#------------------------------------------------------------------------------
 # Repair on global-route parasitics
 #------------------------------------------------------------------------------
 set setup_margin 0.0
@@ -95,8 +107,17 @@ set hold_margin  0.03
 
 # The parasitics stay those of the global routes while the routes are open
 # for incremental update, so nothing is estimated again inside this block.
+# The test ports are released for the slew and hold repairs, so that the scan
+# enable tree and the shift paths are repaired too.
 global_route -start_incremental
+apply_padding
+detailed_placement
+global_connect
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 20 -slew_margin 10
+read_constraints $func_sdc
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
@@ -107,29 +128,17 @@ detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-#------------------------------------------------------------------------------
-# Antennas
-#------------------------------------------------------------------------------
-# The ratio margin leaves room for the detailed router's own detours. Diodes
-# only, because a jumper is built on the layer above and met5 carries no
-# signal.
-set diode_master sky130_fd_sc_hd__diode_2
-
+# Nets that the repair rebuilt are checked again, and a new violation gets a
+# diode of its own. No slew repair follows, because a diode's load is a small
+# part of any repaired net's.
 apply_padding
-repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-
-# The antenna repair places its diodes without the padding, so the cells
-# beside them are legalised again with it. Each diode loads a net that was
-# repaired without it, and the first routed run had 872 pins over the slew
-# limit, most of them on such nets, so the nets are repaired again.
+repair_antennas $diode_master -iterations 3 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -cap_margin 20 -slew_margin 10
 apply_padding
 detailed_placement
+global_connect
 global_route -end_incremental -allow_congestion
 check_placement -verbose
-global_connect
 check_antennas -report_file $build_dir/reports/antenna_global.rpt
 
 estimate_parasitics -global_routing
