@@ -148,7 +148,8 @@ signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.odb -j $(THREADS)
 
 # Continuous integration
-ci: model cases-current signoff-function check-reset check-reset-bad ci-place check-scan check-scan-bad signoff-early
+ci: model cases-current signoff-function check-reset check-reset-bad ci-place check-scan check-scan-bad \
+    check-pin-order check-pin-order-bad signoff-early
 
 #------------------------------------------------------------------------------
 # Scan
@@ -237,18 +238,82 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.hash
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
-.PHONY: handoff
+.PHONY: handoff release-views check-liberty check-liberty-bad check-lef check-lef-bad pin-order check-pin-order check-pin-order-bad
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/dogf/handoff.tcl
+HANDOFF_STEPS := func shift slow typical fast
+MODEL_CORNERS := slow typical fast
+RELEASED      := $(DESIGN).lef $(DESIGN)_ss_100C_1v60.lib $(DESIGN)_tt_025C_1v80.lib $(DESIGN)_ff_n40C_1v95.lib
+
+# Each step is a session of its own: the modes' constraints, netlist and
+# abstract, then one timing model per corner.
+$(HANDOFF_DIR)/$(DESIGN).v: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/dogf/handoff.tcl \
+                            constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/dogf/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	for step in $(HANDOFF_STEPS); do \
+	  HANDOFF_STEP=$$step $(OPENROAD) flow/dogf/handoff.tcl > $(LOG_DIR)/handoff_$$step.log 2>&1 \
+	    || { rm -f $@; tail -30 $(LOG_DIR)/handoff_$$step.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	for corner in slow fast; do cp $(FLOW_DIR)/final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
 
 handoff: $(HANDOFF_DIR)/$(DESIGN).v
+
+# The abstract and the timing models are committed under views/, and the
+# sign-off run compares them with the rebuilt ones.
+release-views: handoff
+	cp $(foreach view,$(RELEASED),$(HANDOFF_DIR)/$(view)) views/
+
+# Timing models against the database's own timing, one session a corner
+check-liberty: handoff
+	@mkdir -p $(FLOW_DIR)/reports
+	@failed=""; \
+	for corner in $(MODEL_CORNERS); do \
+	  LIBERTY_CORNER=$$corner $(OPENROAD) scripts/check_liberty.tcl > $(FLOW_DIR)/reports/liberty_$$corner.rpt 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -E '^(INFO|PASS|FAIL|LIBERTY)' $(FLOW_DIR)/reports/liberty_$$corner.rpt || true; \
+	done; \
+	test -z "$$failed"
+
+# The same check must fail on a model with known faults.
+check-liberty-bad: handoff
+	@mkdir -p $(FLOW_DIR)/reports
+	tclsh tests/cases/liberty_bad.tcl $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.lib $(FLOW_DIR)/reports/liberty_bad.lib
+	! LIBERTY_CORNER=slow LIBERTY_FILE=$(FLOW_DIR)/reports/liberty_bad.lib \
+	  $(OPENROAD) scripts/check_liberty.tcl > $(FLOW_DIR)/reports/liberty_bad.rpt 2>&1
+	for item in slow.setup.meas_valid slow.hold.obj_ready slow.output.obj_data slow.output.meas_ready; do \
+	  grep -q "^FAIL  $$item " $(FLOW_DIR)/reports/liberty_bad.rpt || { echo "not caught: $$item"; exit 1; }; \
+	done
+
+# Abstract against the database: pins, obstructions and open reserved tracks
+check-lef: handoff
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD) scripts/check_lef.tcl | tee $(FLOW_DIR)/reports/lef_check.rpt
+
+# The same check must fail on an abstract with known faults.
+check-lef-bad: handoff
+	@mkdir -p $(FLOW_DIR)/reports
+	tclsh tests/cases/lef_bad.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_DIR)/reports/lef_bad.lef
+	! LEF_FILE=$(FLOW_DIR)/reports/lef_bad.lef $(OPENROAD) scripts/check_lef.tcl > $(FLOW_DIR)/reports/lef_bad.rpt 2>&1
+	for item in lef.pins lef.layers lef.covered lef.tracks; do \
+	  grep -q "^FAIL  $$item " $(FLOW_DIR)/reports/lef_bad.rpt || { echo "not caught: $$item"; exit 1; }; \
+	done
+
+# Pin order for the neighbouring blocks, from the placed database
+pin-order: $(FLOW_DIR)/place.odb
+	PIN_ORDER_DB=$(FLOW_DIR)/place.odb PIN_ORDER_OUT=doc/pin_order.rst $(OPENROAD) scripts/pin_order.tcl
+
+check-pin-order: $(FLOW_DIR)/place.odb
+	@mkdir -p build/pin_order
+	PIN_ORDER_DB=$(FLOW_DIR)/place.odb PIN_ORDER_OUT=build/pin_order/pin_order.rst \
+	  $(OPENROAD) scripts/pin_order.tcl > build/pin_order/run.log 2>&1 || { tail -5 build/pin_order/run.log; exit 1; }
+	diff -u doc/pin_order.rst build/pin_order/pin_order.rst
+
+# The same check must fail on a database with one pin moved.
+check-pin-order-bad: $(FLOW_DIR)/place.odb
+	@mkdir -p build/pin_order_bad
+	PIN_ORDER_DB=$(FLOW_DIR)/place.odb PIN_ORDER_CHANGE=tests/cases/pin_order_bad.tcl \
+	  PIN_ORDER_OUT=build/pin_order_bad/pin_order.rst $(OPENROAD) scripts/pin_order.tcl > build/pin_order_bad/run.log 2>&1
+	! diff -u doc/pin_order.rst build/pin_order_bad/pin_order.rst > build/pin_order_bad/diff.log
+	grep -q "meas_valid" build/pin_order_bad/diff.log
 
 #------------------------------------------------------------------------------
 # Sign-off
