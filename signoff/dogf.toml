@@ -101,3 +101,12 @@ reason = "scan flops are swapped in at the floorplan, and the chains with their 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from core_clk to obj_clk"
+
+# Released views under views/, rebuilt by make handoff from the final database
+[[rebuilt]]
+committed = "views/dogf.lef"
+built     = "build/flow/handoff/dogf.lef"
+
+[[rebuilt]]
+committed = "views/dogf_*.lib"
+built     = "build/flow/handoff/dogf_*.lib"
