@@ -59,6 +59,11 @@ proc um {value} {
     return [format %.3f [expr {double($value) / $dbu}]]
 }
 
+# The first few findings, after a colon
+proc listed {items} {
+    return [expr {[llength $items] ? ": [join [lrange $items 0 2] {, }]" : ""}]
+}
+
 #------------------------------------------------------------------------------
 # Size and pins
 #------------------------------------------------------------------------------
@@ -108,7 +113,7 @@ foreach name [dict keys $lef_pins] {
     lappend mismatched "$name is not a port"
 }
 result lef.pins [expr {![llength $mismatched]}] \
-    "$compared ports, [llength $mismatched] differ [join [lrange $mismatched 0 2] {, }]"
+    "$compared ports, [llength $mismatched] differ[listed $mismatched]"
 
 #------------------------------------------------------------------------------
 # Block shapes
@@ -275,7 +280,7 @@ foreach name [lsort [dict keys $used]] {
     }
 }
 result lef.layers [expr {![llength $unobstructed]}] \
-    "[dict size $used] layers with block shapes, [llength $unobstructed] not obstructed whole [join [lrange $unobstructed 0 2] {, }]"
+    "[dict size $used] layers with block shapes, [llength $unobstructed] not obstructed whole[listed $unobstructed]"
 
 # The gap that holds x, or -1
 set gap_starts [lmap gap $met4_gaps {lindex $gap 0}]
@@ -298,7 +303,7 @@ foreach box $boxes {
     }
 }
 result lef.covered [expr {![llength $exposed]}] \
-    "[llength $met4_gaps] met4 openings, [llength $exposed] block met4 shapes in them [join [lrange $exposed 0 2] {, }]"
+    "[llength $met4_gaps] met4 openings, [llength $exposed] block met4 shapes in them[listed $exposed]"
 
 #------------------------------------------------------------------------------
 # Reserved tracks
@@ -349,8 +354,8 @@ for {set k 0} {$k < $reserved} {incr k} {
 set rule_ok [expr {[llength $rule_widths] && [lsort -unique $rule_widths] eq [$met4 getWidth]}]
 set rule    [expr {$rule_ok ? "[um [$met4 getWidth]] um" : "missing"}]
 result lef.tracks [expr {$free > 0 && ![llength $closed] && $rule_ok}] \
-    [format "%d of %d reserved tracks free, %d of them obstructed %s, met4 rule width %s" \
-        $free $reserved [llength $closed] [join [lrange $closed 0 2] {, }] $rule]
+    [format "%d of %d reserved tracks free, %d of them obstructed%s, met4 rule width %s" \
+        $free $reserved [llength $closed] [listed $closed] $rule]
 puts "INFO  reserved tracks      [expr {$reserved - [dict size $on]}] without a block shape on the wire, $free also clear by the spacing"
 
 #------------------------------------------------------------------------------
