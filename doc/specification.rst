@@ -454,11 +454,84 @@ edge and drives a small local tree for the FIFO read side and the object
 port. The targets at the slow corner are 3.0 ns insertion and 0.6 ns skew,
 measured over all sinks by the project's clock tree report.
 
-The longest path from the core_clk pin is about 3.5 mm. Repeated clkbuf_16
-on met3 costs about 0.6 ns per mm at the slow corner, which gives about 2.6
-to 2.8 ns with the clock gate and the leaf buffers. Insertion is therefore
-watched from the first tree, and the flops that register each SRAM's
-addresses sit on the spine side of the macro.
+The top of the core_clk tree is built by the clock stage's own script, at
+points computed from the macros and from where the sinks are, and the tree
+builder builds only below its taps. Its stages are given in the table below.
+The spine is the gap between the two macro columns, and a band is a channel,
+a margin or the spine beside one macro slot. An SRAM clock pin on a macro
+edge that faces a channel belongs to that channel.
+
+=====================  ==========================  ==============================  ===================================
+Stage                  Cells                       Placed at                       Drives
+=====================  ==========================  ==============================  ===================================
+Trunk                  clkinv_16                   Just inside the core_clk pin    Along the measurement channel to
+                                                                                   the spine: the spine drivers
+Spine drivers          clkinv_4 into clkinv_16     Where the trunk meets the       North or south along the spine:
+                                                   spine                           up to 12 rib drivers each
+Rib drivers            clkinv_4 into clkinv_16     On the spine, at each band's    Along one side of the band: up to
+                                                   centre line                     8 taps each
+Taps                   clkinv_4                    Centre of a group of at most    The tree builder's tree for the
+                                                   12 sinks within 60 um           group
+Delay cells            clkbuf_2, clkdlybuf4s15,    Ahead of early taps             One tap each (balancing)
+                       s25, s50
+Tree builder's tree    clkbuf_8                    Within the tap's group          Gate copies, registers, SRAM pins
+Gate copies            sdlclkp_4                   Centre of their group           At most 8 flops within 50 um
+=====================  ==========================  ==============================  ===================================
+
+Gate copies and ungated sinks (registers, latches, SRAM clock pins) stand
+on separate taps. The tree builder starts each tap's tree with a root
+buffer at the centre of the tap's group, where the tap already stands, and
+that root is taken out. Every path passes the same stages, six inverters in
+all, so the edge is kept. A clkinv_16 charges a long wire about 1.5 times as
+fast as a clkbuf_16 (0.67 against 1.03 ns per pF at the slow corner), and the
+clkinv_4 ahead of it keeps the net before it at 10 fF a load.
+
+What the stages leave unequal is taken out at the taps: north and south
+spine nets of different lengths, ribs that end at the spine against ribs
+that reach a channel's far end, ungated sinks that lack the gate copy's
+0.4 ns, and taps whose tree is one level shallower. The latest sink of the
+unbalanced tree sets the target. Each tap whose latest sink is more than
+0.10 ns ahead of it gets the longest delay cell whose estimate fits the
+difference, the arrivals are measured again, and a cell that takes its tap
+more than 0.03 ns past the target is taken out again, for up to six rounds.
+
+The insertion delay of the latest path, which needs no delay cell, is
+derived stage by stage in the table below, from the slow corner's Liberty
+tables with the 5% late derate, and from the flow's wire values for clock
+nets (met3 0.239 fF and met4 0.164 fF per um, 0.174 ohm per um on both),
+with the wire's Elmore delay to the far load added to each stage. The path
+runs from the pin 1,137 um to the spine, 710 um south to the band of the
+channel between slots 3 and 4, and 1,087 um east along that channel to the
+object FIFO's gate copies. The measured columns are the clock stage's own
+timing with placement-estimated parasitics (estimate_parasitics -placement
+on the legal placement, no routing), on run r08's placement.
+
+=================================  ==========  =============  ==============  ===========
+Stage                              Load (pF)   Derived (ns)   Measured (ns)   Total (ns)
+=================================  ==========  =============  ==============  ===========
+Port, buf_4 driving cell           0.04        0.16           0.17            0.17
+Trunk, clkinv_16, 1,180 um         0.36        0.47           0.40            0.57
+Spine driver, clkinv_4             0.04        0.29           0.35            0.92
+Spine driver, clkinv_16            0.25        0.34           0.30            1.22
+Rib driver, clkinv_4               0.04        0.24           0.28            1.50
+Rib driver, clkinv_16, 1,230 um    0.38        0.46           0.39            1.89
+Tap, clkinv_4                      0.01        0.21           0.26            2.15
+Tree builder's leaf, clkbuf_8      0.03        0.30           0.30            2.45
+Gate copy, sdlclkp_4               0.02        0.41           0.40            2.85
+Total                                          2.88           2.85
+=================================  ==========  =============  ==============  ===========
+
+The derivation gives 2.88 ns against the measured 2.85 ns. The trunk and
+rib stages come out about 0.07 ns high, because the wire's full Elmore delay
+to the far end is added, and the clkinv_4 stages 0.04 to 0.06 ns low, which
+the derivation does not explain (their loads agree within 3 fF). After
+balancing and the final legalisation the clock report gives 2.93 ns
+insertion and 0.37 ns skew at the slow corner (1.12 ns and 0.16 ns at the
+fast corner). The margin to 3.0 ns is small: on run r08 the routed tree
+measured 7% more than the clock stage's estimate, which would take this
+tree to about 3.1 ns. Insertion is therefore watched on the routed
+database, and the flops that register each SRAM's addresses sit on the
+spine side of the macro.
 
 Every register group of eight bits or more that shares an enable is gated by
 ``dogf_clock_gate``. It wraps sky130_fd_sc_hd__sdlclkp_2 with SCE driven by
@@ -466,11 +539,14 @@ scan_en. This includes the pipeline stages whose enable is the inverse of
 stall, and the registers behind a gate have no enable mux.
 
 The clock stage puts the gates at the leaves of the tree. Each gate is
-copied, as sky130_fd_sc_hd__sdlclkp_4, once for every group of at most 16 of
-its flops within 80 um, and each copy drives its group directly. The tree is
-then built on core_clk and obj_clk alone, with the gate copies among its
-sinks. A gate with several hundred flops would otherwise get two buffer
-levels of its own below it.
+copied, as sky130_fd_sc_hd__sdlclkp_4, once for every group of at most 8 of
+its flops within 50 um, and each copy drives its group directly. A copy
+then carries about 35 fF, and the clock pins stay under signoff's 150 ps at
+the typical corner, which 16 flops within 80 um missed (205 ps in run r08).
+A gate with several hundred flops would otherwise get two buffer levels of
+its own below it. The gate copies multiply the loads of the scan enable net,
+so the clock stage repairs it after the tree, with the case analysis on
+scan_en and scan_mode released for that repair as in the place stage.
 
 8.2 Scan
 --------

@@ -27,7 +27,13 @@ foreach inst [[block] getInsts] {
 # copied instead, so that every copy drives one group of nearby flops
 # directly and the copies are leaves of the main tree. Groups are made by
 # halving the flops' spread along its longer side.
-set gate_group_size  16
+#
+# The group's load sets the slew at its clock pins. Sixteen flops within
+# 80 um gave 205 ps at the typical corner (run r08), against signoff's
+# 150 ps; eight flops within 50 um load a copy with about 35 fF (126 ps at
+# worst on r08's placement).
+set gate_group_size  8
+set gate_group_reach 50
 set gate_master      [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
 proc location_groups {items size reach} {
@@ -72,7 +78,7 @@ foreach gate [[block] getInsts] {
         if {![$iterm isInputSignal]} continue
         pin_location $iterm
     }]
-    set groups [location_groups $sinks $gate_group_size [expr {80 * $dbu}]]
+    set groups [location_groups $sinks $gate_group_size [expr {$gate_group_reach * $dbu}]]
     lassign [group_centre [lindex $groups 0]] x y
     $gate setLocation $x $y
     set copy_index 0
@@ -101,7 +107,279 @@ global_connect
 puts "CLOCK gate copies: $gate_copies"
 
 #------------------------------------------------------------------------------
-# Trees
+# core_clk distribution: trunk, spine and ribs
+#------------------------------------------------------------------------------
+# The top of the core_clk tree is built here, and the tree builder works only
+# below its taps. Every point is computed from the floorplan and the sinks
+# found in the database:
+#
+#   core_clk pin - trunk inverter just inside the pin, driving along the
+#   measurement channel to the spine - spine drivers where the trunk meets the
+#   spine, each driving the spine north or south past up to driver_fanout rib
+#   drivers - rib drivers on the spine at the centre line of each band (a
+#   channel, a margin or the spine beside a macro slot), each driving along
+#   one side of its band to up to rib_fanout taps - taps, each at the centre
+#   of a group of at most tap_group_size sinks within tap_group_reach um, gate
+#   copies and registers on separate taps - the tree builder's tree below
+#   each tap - the gate copies and registers.
+#
+# Each long net is driven by a clkinv_16, which charges a long wire about 1.5
+# times as fast as a clkbuf_16 (0.67 against 1.03 ns per pF at ss), and the spine and rib drivers have a small
+# clkinv_4 ahead of it, so that the net before them sees only 10 fF. Every
+# path passes the same stages (six inverters, so the edge is kept), and the
+# delay along one driven net changes by a few tens of picoseconds only. What
+# the stages leave unequal (net lengths, gated against ungated sinks, the
+# tree builder's depth) is taken out by delay cells ahead of the early taps
+# (tap balancing, below).
+set trunk_buffer      sky130_fd_sc_hd__clkinv_16
+set spine_buffer      {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set rib_buffer        {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set tap_buffer        sky130_fd_sc_hd__clkinv_4
+set trunk_segment_um  1500.0
+set trunk_inset_um    10.0
+set driver_fanout     12
+set rib_fanout        8
+set tap_group_size    12
+set tap_group_reach   60
+set root_at_junction  1
+
+proc is_clock_sink {master} {
+    return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# A buffer's or inverter's signal input and output
+proc cell_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A driver is one cell or a chain of cells at one point, such as a small
+# inverter ahead of a large one. Returns the first cell and the output net.
+proc new_clock_buffer {master_names name x y input_net} {
+    set first ""
+    set stage 0
+    foreach master_name $master_names {
+        set inst_name [expr {$stage == [llength $master_names] - 1 ? $name : "${name}_pre$stage"}]
+        set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $inst_name]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        if {$input_net ne "NULL"} {
+            [cell_pin $inst INPUT] connect $input_net
+        }
+        set input_net [odb::dbNet_create [block] "${inst_name}_net"]
+        $input_net setSigType CLOCK
+        [cell_pin $inst OUTPUT] connect $input_net
+        if {$first eq ""} {
+            set first $inst
+        }
+        incr stage
+    }
+    return [list $first $input_net]
+}
+
+# Spine and bands from the macros: the spine lies between the two macro
+# columns, the slots are the macros' merged heights, and the channels and
+# margins are what lies between them.
+set core_box  [[block] getCoreArea]
+set core_x0   [$core_box xMin]
+set core_x1   [$core_box xMax]
+set core_y0   [$core_box yMin]
+set core_y1   [$core_box yMax]
+set spine_x0  $core_x0
+set spine_x1  $core_x1
+set spans     {}
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$box xMin] + [$box xMax] < $core_x0 + $core_x1} {
+        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+    lappend spans [list [$box yMin] [$box yMax]]
+}
+set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
+set slots {}
+foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {[llength $slots] && $y0 <= [lindex $slots end 1]} {
+        lset slots end 1 [expr {max($y1, [lindex $slots end 1])}]
+    } else {
+        lappend slots [list $y0 $y1]
+    }
+}
+set bands {}
+set y $core_y0
+foreach slot $slots {
+    lassign $slot y0 y1
+    if {$y0 > $y} {
+        lappend bands [list $y $y0 channel]
+    }
+    lappend bands [list $y0 $y1 slot]
+    set y $y1
+}
+if {$y < $core_y1} {
+    lappend bands [list $y $core_y1 channel]
+}
+puts [format "CLOCK spine %.1f to %.1f um, %d bands" [um $spine_x0] [um $spine_x1] [llength $bands]]
+
+proc band_index {y} {
+    global bands
+    set index 0
+    foreach band $bands {
+        if {$y < [lindex $band 1]} {
+            return $index
+        }
+        incr index
+    }
+    return [expr {[llength $bands] - 1}]
+}
+
+# The tree's sinks are the loads of the core_clk port net: gate copies,
+# registers, latches and the SRAM clock pins. A pin outside the spine in a
+# slot's band lies on a macro edge and is reached from the nearer channel.
+set halo      [expr {round($macro_halo * $dbu)}]
+set port_net  [[[block] findBTerm core_clk] getNet]
+set parts     {}
+set sink_count 0
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [pin_location $iterm] iterm x y
+    set index [band_index $y]
+    lassign [lindex $bands $index] band_y0 band_y1 kind
+    if {$kind eq "slot" && ($x < $spine_x0 - $halo || $x > $spine_x1 + $halo)} {
+        if {($y - $band_y0 < $band_y1 - $y && $index > 0) || $index == [llength $bands] - 1} {
+            incr index -1
+        } else {
+            incr index
+        }
+    }
+    set kind [expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "direct"}]
+    dict lappend parts [list $index [expr {$x < $spine_x ? "west" : "east"}] $kind] [list $iterm $x $y]
+    incr sink_count
+}
+
+# Taps: groups of nearby sinks within each side of each band, each behind a
+# tap buffer at the group's centre. The tap nets are the tree builder's.
+set tap_nets {}
+set ribs     {}
+set tap_index 0
+set rib_index 0
+foreach key [lsort -index 0 -integer [dict keys $parts]] {
+    lassign $key index side kind
+    set taps {}
+    foreach group [location_groups [dict get $parts $key] $tap_group_size [expr {$tap_group_reach * $dbu}]] {
+        lassign [group_centre $group] x y
+        lassign [new_clock_buffer $tap_buffer clkbuf_tap_$tap_index $x $y NULL] inst net
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend tap_nets [$net getName]
+        lappend taps [list $inst [expr {abs($x - $spine_x)}]]
+        incr tap_index
+    }
+    # Ribs: the taps of one side of a band, nearest the spine first, in sets
+    # of at most rib_fanout, each set driven from the spine at the band's
+    # centre line.
+    lassign [lindex $bands $index] band_y0 band_y1
+    set rib_y [expr {($band_y0 + $band_y1) / 2}]
+    set taps [lsort -integer -index 1 $taps]
+    for {set first 0} {$first < [llength $taps]} {incr first $rib_fanout} {
+        lappend ribs [list $rib_y [lmap tap [lrange $taps $first [expr {$first + $rib_fanout - 1}]] {lindex $tap 0}]]
+    }
+}
+
+# Trunk: from just inside the pin along the measurement channel to the spine,
+# then along the spine to the root height, with a trunk driver at the start
+# of every segment of at most trunk_segment_um (one for this floorplan).
+set pin_box  [[[block] findBTerm core_clk] getBBox]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [lindex $bands [band_index $pin_y]] channel_y0 channel_y1
+set inset    [expr {round($trunk_inset_um * $dbu)}]
+set trunk_y  [expr {min(max($pin_y, $channel_y0 + $inset), $channel_y1 - $inset)}]
+set start_x  [expr {$pin_x < $spine_x ? max($pin_x, $core_x0) + $inset : min($pin_x, $core_x1) - $inset}]
+
+# The spine drivers stand where the trunk meets the spine (root_at_junction),
+# so that the far south bands, the latest, take no detour. Otherwise the root
+# height halves the span of the rib lines.
+set rib_ys [lmap rib $ribs {lindex $rib 0}]
+set root_y [expr {([tcl::mathfunc::min {*}$rib_ys] + [tcl::mathfunc::max {*}$rib_ys]) / 2}]
+if {$root_at_junction} {
+    set root_y $trunk_y
+}
+set run_x    [expr {abs($spine_x - $start_x)}]
+set run_y    [expr {abs($root_y - $trunk_y)}]
+set trunk_length [expr {$run_x + $run_y}]
+set trunk_count  [expr {max(1, int(ceil(double($trunk_length) / ($trunk_segment_um * $dbu))))}]
+
+# An odd number of inverters from the pin to the taps would clock every
+# register on the falling edge.
+proc inversions {masters} {
+    set count 0
+    foreach master $masters {
+        if {[sta::liberty_cell_property [sta::find_liberty_cell $master] is_inverter]} {
+            incr count
+        }
+    }
+    return $count
+}
+if {($trunk_count * [inversions $trunk_buffer] + [inversions $spine_buffer] +
+     [inversions $rib_buffer] + [inversions $tap_buffer]) % 2} {
+    flow_error "the core_clk distribution would invert the clock"
+}
+set net $port_net
+for {set k 0} {$k < $trunk_count} {incr k} {
+    set s [expr {double($k) * $trunk_length / $trunk_count}]
+    if {$s <= $run_x} {
+        set x [expr {$start_x + ($spine_x > $start_x ? $s : -$s)}]
+        set y $trunk_y
+    } else {
+        set x $spine_x
+        set y [expr {$trunk_y + ($root_y > $trunk_y ? 1 : -1) * ($s - $run_x)}]
+    }
+    lassign [new_clock_buffer $trunk_buffer clkbuf_trunk_$k $x $y $net] inst net
+}
+set trunk_net $net
+
+# Spine drivers at the root, and the rib drivers on the spine, each driving
+# its set of taps.
+set spine_index 0
+foreach half {north south} {
+    set half_ribs [lmap rib $ribs {
+        if {($half eq "north") != ([lindex $rib 0] >= $root_y)} continue
+        set rib
+    }]
+    for {set first 0} {$first < [llength $half_ribs]} {incr first $driver_fanout} {
+        lassign [new_clock_buffer $spine_buffer clkbuf_spine_$spine_index $spine_x $root_y $trunk_net] spine_inst spine_net
+        incr spine_index
+        foreach rib [lrange $half_ribs $first [expr {$first + $driver_fanout - 1}]] {
+            lassign $rib rib_y rib_taps
+            lassign [new_clock_buffer $rib_buffer clkbuf_rib_$rib_index $spine_x $rib_y $spine_net] rib_inst rib_net
+            incr rib_index
+            foreach tap $rib_taps {
+                [cell_pin $tap INPUT] connect $rib_net
+            }
+        }
+    }
+}
+puts [format "CLOCK core_clk distribution: %d sinks, trunk %.0f um with %d buffers, root at y %.1f um, %d spine drivers, %d ribs, %d taps" \
+    $sink_count [um $trunk_length] $trunk_count [um $root_y] $spine_index $rib_index $tap_index]
+
+#------------------------------------------------------------------------------
+# Trees below the taps
 #------------------------------------------------------------------------------
 # The tree builder gives block masters a macro tree of their own, which clocks
 # the SRAMs ahead of the flops. The SRAM masters are declared core cells while
@@ -118,38 +396,74 @@ dict for {master type} $sram_master_types {
 # The tree's own non-default rule is left off, because timing repair on a
 # tree that carries one stops with ODB-0445. The clock rule is applied below.
 # The dummy loads are left out because the tree builder finds no physical
-# master for them (CTS-0118). Only the two root nets are listed, so that the
-# gated nets, each a gate copy with its group of flops, get no tree of their
-# own.
-set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
+# master for them (CTS-0118). Only the tap nets and obj_clk are listed: the
+# distribution above the taps is kept as built, and the gated nets, each a
+# gate copy with its group of flops, get no tree of their own. Leaf groups
+# of at most 12 sinks keep the fanout under the SDC's 16.
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_split_buffer  sky130_fd_sc_hd__clkbuf_8
 
 apply_padding
+# Gate copies and registers stand on separate taps, so each tap gets one
+# tree. The tree builder treats the gate copies as macros with an insertion
+# delay of their own; they are clustered like the registers, at most 12
+# within 60 um. obj_clk gets the tree builder's own tree in the same call.
 clock_tree_synthesis \
-    -root_buf     $clock_root_buffer \
+    -root_buf     sky130_fd_sc_hd__clkbuf_8 \
     -buf_list     $clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 12 \
+    -macro_clustering_max_diameter 60 \
     -dont_use_dummy_load \
     -apply_ndr    none \
-    -clk_nets     {core_clk obj_clk}
+    -clk_nets     [concat obj_clk $tap_nets]
 
 dict for {master type} $sram_master_types {
     $master setType $type
 }
 
-#------------------------------------------------------------------------------
-# Trunk from the pin
-#------------------------------------------------------------------------------
-# The port's driver would otherwise drive the whole trunk to the root, so a
-# buffer is placed just inside the pin, and long clock wires are buffered.
-set dbu [[block] getDbUnitsPerMicron]
-set pin_box [[[block] findBTerm core_clk] getBBox]
-insert_buffer -net core_clk -buffer_cell $clock_root_buffer \
-    -location [list [expr {[$pin_box xMax] / double($dbu) + 15.0}] \
-                    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name clkbuf_core_clk_pin -net_name core_clk_trunk
-repair_clock_nets
+# obj_clk's leaf buffers drive a few flops each over the object port's whole
+# width, which left their clock pins at 167 ps at the typical corner. They
+# are made clkbuf_16.
+set strong_leaf [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach inst [[block] getInsts] {
+    if {[string match clkbuf_*obj_clk* [$inst getName]] &&
+        [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $strong_leaf
+    }
+}
+
+# The tree builder starts each tap's tree with a root buffer at the centre of
+# the tap's sinks, which is where the tap itself stands. That root is taken
+# out, and the buffers it drove hang on the tap directly.
+set roots_removed 0
+foreach tap_net_name $tap_nets {
+    set tap_net [[block] findNet $tap_net_name]
+    set loads [lmap iterm [$tap_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]]} {
+        continue
+    }
+    set root_net [[cell_pin $root OUTPUT] getNet]
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm getInst] ne $root} {
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr roots_removed
+}
+puts "CLOCK tap roots removed: $roots_removed"
 
 #------------------------------------------------------------------------------
 # Leaf nets
@@ -297,6 +611,103 @@ while {1} {
 }
 puts "CLOCK delay buffers removed: [llength $removed_delay_buffers] ($removed_delay_buffers)"
 
+#------------------------------------------------------------------------------
+# Tap balancing
+#------------------------------------------------------------------------------
+# The tree's cells are legalised first, so that the arrivals are measured
+# where the cells will stand. The delay cells are placed on their taps and
+# move a few microns at the final legalisation.
+apply_padding
+detailed_placement
+# Taps near the spine, taps of ungated registers and SRAM pins, and taps whose
+# tree the builder made one level shallower arrive early. Each tap whose
+# latest sink is more than the tolerance ahead of the latest sink of the
+# whole tree gets a delay cell ahead of it, the longest whose estimate fits
+# the difference, and the arrivals are measured again. A cell that takes its
+# tap more than the overshoot past the target is taken out again, and that
+# tap then gets only shorter cells.
+set pad_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
+    sky130_fd_sc_hd__clkbuf_2        0.18
+}
+set pad_tolerance 0.10
+set pad_overshoot 0.03
+set pad_rounds    6
+set pads          0
+set tap_pads      {}
+set pad_limits    {}
+for {set round 0} {$round < $pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set tap_arrivals {}
+    foreach tap_net_name $tap_nets {
+        set below [sinks_below [[block] findNet $tap_net_name]]
+        if {[llength $below]} {
+            dict set tap_arrivals $tap_net_name [tcl::mathfunc::max {*}[lmap sink $below {late_arrival $sink}]]
+        }
+    }
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
+    }
+    set added 0
+    set removed 0
+    dict for {tap_net_name arrival} $tap_arrivals {
+        set tap_net [[block] findNet $tap_net_name]
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tap [$iterm getInst]
+            }
+        }
+        set tap_input [cell_pin $tap INPUT]
+        if {$arrival > $target + $pad_overshoot && [dict exists $tap_pads $tap_net_name] &&
+            [llength [dict get $tap_pads $tap_net_name]]} {
+            lassign [lindex [dict get $tap_pads $tap_net_name] end] pad_name delay
+            dict set tap_pads $tap_net_name [lrange [dict get $tap_pads $tap_net_name] 0 end-1]
+            dict set pad_limits $tap_net_name [expr {$delay - 0.01}]
+            set pad [[block] findInst $pad_name]
+            set pad_net [[cell_pin $pad OUTPUT] getNet]
+            set feed_net [[cell_pin $pad INPUT] getNet]
+            foreach iterm [$pad_net getITerms] {
+                if {[$iterm getInst] ne $pad} {
+                    $iterm disconnect
+                    $iterm connect $feed_net
+                }
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            incr removed
+            continue
+        }
+        set deficit [expr {$target - $arrival}]
+        set limit [expr {[dict exists $pad_limits $tap_net_name] ? [dict get $pad_limits $tap_net_name] : 1e9}]
+        set cell ""
+        foreach {pad_cell delay} $pad_cells {
+            if {$deficit >= $pad_tolerance && $delay <= min($deficit + $pad_overshoot, $limit)} {
+                set cell $pad_cell
+                break
+            }
+        }
+        if {$cell eq "" || $round == $pad_rounds - 1} {
+            continue
+        }
+        set feed_net [$tap_input getNet]
+        lassign [$tap getLocation] x y
+        set pad_name clkbuf_pad_$pads
+        new_clock_buffer $cell $pad_name $x $y $feed_net
+        $tap_input disconnect
+        $tap_input connect [[block] findNet ${pad_name}_net]
+        dict lappend tap_pads $tap_net_name [list $pad_name $delay]
+        incr pads
+        incr added
+    }
+    puts [format "CLOCK balancing round %d: latest sink %.3f ns against %.3f ns, %d delay cells added, %d taken out" \
+        $round [tcl::mathfunc::max {*}[dict values $tap_arrivals]] $target $added $removed]
+    if {!$added && !$removed} {
+        break
+    }
+}
+
 # Port budgets follow the finished tree, so the SDC is read again before any
 # timing repair.
 read_constraints $func_sdc
@@ -323,8 +734,18 @@ close $out
 set setup_margin 0.05
 set hold_margin  0.05
 
+# Case analysis holds scan_en and scan_mode constant, and the resizer leaves
+# constant nets alone, so the scan enable net, which now reaches every gate
+# copy's SCE pin, would keep its placement buffering. Both test ports are
+# released for the electrical repair, as in the place stage, and the SDC is
+# read again afterwards.
 apply_padding
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
 repair_design -cap_margin 20 -slew_margin 10
+read_constraints $func_sdc
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Case analysis holds the scan enable low, which would leave the shift paths
