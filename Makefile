@@ -186,20 +186,26 @@ gds: $(FLOW_DIR)/final.gds
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/global_route.odb constraints/func.sdc))
-# The closing ECO repairs timing and design rules on routed parasitics. It
-# is not yet part of the chain: the detailed router rejects some of its own
-# wires from the routed database (DRT-1010), so the final stage still reads
-# the route stage's database.
+# The closing ECO repairs timing and design rules on routed parasitics. The
+# route stage's parasitics are extracted in a session of their own, because
+# extraction rewrites the wires of the database in its session. The stage is
+# not yet part of the chain: the detailed router crashes while it writes its
+# routes back (dbWireEncoder::newPath), so the final stage still reads the
+# route stage's database.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
-	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
+	@mkdir -p $(LOG_DIR)
 	@start=$$(date +%s); \
+	PARASITICS_DB=$(FLOW_DIR)/route.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_parasitics.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/eco_parasitics.log; exit 1; }; \
+	extracted=$$(date +%s); \
 	ECO_START=$(FLOW_DIR)/route.odb ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@ \
 	  $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
-	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/eco.time
+	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb constraints/func.sdc))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb flow/dogf/routed.tcl constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.
 $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_picture.tcl

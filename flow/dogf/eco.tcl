@@ -3,13 +3,21 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 # An ECO names its database and its change script; both are given on the
 # command line, so that the frozen design's own scripts stay as they are.
-# ECO_PARASITICS may name a folder with CORNER.spef files from sign-off.
 set eco_start  $::env(ECO_START)
 set eco_change $::env(ECO_CHANGE)
 set eco_result $::env(ECO_RESULT)
+set eco_clock  [clock seconds]
+
+proc report_step {step} {
+    global eco_clock
+    set now [clock seconds]
+    puts "ECO time $step [expr {$now - $eco_clock}] s"
+    set eco_clock $now
+}
 
 open_stage $eco_start
 set ::clock_tree_built 1
@@ -20,29 +28,19 @@ set_dont_use sky130_fd_sc_hd__probec_*
 #------------------------------------------------------------------------------
 # Parasitics of the routed start
 #------------------------------------------------------------------------------
-if {[info exists ::env(ECO_PARASITICS)]} {
-    dict for {corner settings} $corners {
-        read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
-    }
-} else {
-    set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    define_process_corner -ext_model_index 0 extraction
-    dict for {corner settings} $corners {
-        extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.[dict get $settings rc].calibre
-        write_spef [file rootname $eco_result].$corner.start.spef
-    }
-    dict for {corner settings} $corners {
-        read_spef -corner $corner [file rootname $eco_result].$corner.start.spef
-    }
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# The start's parasitics are extracted in a session of their own (ECO_START
+# with .CORNER.spef for .odb), because extraction rewrites the routed wires
+# of the session that runs it, and the router then stops on them (DRT-1010).
+read_corner_parasitics [file rootname $eco_start]
+report_routed_figures eco_start $build_dir/reports/eco_start.timing.rpt
+puts "ECO start antenna_nets [check_antennas]"
+report_step parasitics
 
 #------------------------------------------------------------------------------
 # Snapshot
 #------------------------------------------------------------------------------
 # Each net's pins, with their cells' masters and places, so that the nets
-# whose pins change or move can be found after the change.
+# whose pins change or move can be found after a change.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -52,94 +50,174 @@ proc net_pins {net} {
     return [lsort -index 0 $pins]
 }
 
-remove_fillers
-set before {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [net_pins $net]
+proc signal_net_pins {} {
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
     }
+    return $pins
 }
 
-# Cells that stand before the change are locked, so that legalisation moves
-# only new and resized cells.
-set locked {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        dict set locked [$inst getName] [[$inst getMaster] getName]
+proc changed_nets {before} {
+    set changed {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            lappend changed $net
+        }
     }
+    return $changed
 }
+
+# The router keeps a net's old wire unless it is taken away.
+proc destroy_changed_wires {before} {
+    set changed [changed_nets $before]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [llength $changed]
+}
+
+# The change script calls this once it has made the edits that the global
+# router can't follow. The router reads its routes back from the database's
+# guides and can't merge them when a buffer goes (GRT-0703), so buffers are
+# removed before, and each net changed so far is marked for rerouting by
+# connecting one of its pins again. Changed nets take placement estimates,
+# the others keep their extracted parasitics.
+proc open_incremental_route {before} {
+    set changed [changed_nets $before]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -start_incremental
+    foreach net $changed {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    est::set_parasitics_src placement
+}
+
+# Cells that stand unchanged since the snapshot are locked around
+# legalisation, so that only new and resized cells move.
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc legalise_changed_cells {masters} {
+    set locked {}
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            incr moved
+        }
+    }
+    apply_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return $moved
+}
+
+remove_fillers
+set before  [signal_net_pins]
+set masters [cell_masters]
 
 #------------------------------------------------------------------------------
 # Change
 #------------------------------------------------------------------------------
-global_route -start_incremental
 source $eco_change
+report_step change
 
-# A resized cell keeps its lock, so it is released to be legalised.
-set resized 0
-dict for {name master} $locked {
-    set inst [[block] findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-        $inst setPlacementStatus PLACED
-        incr resized
-    }
-}
-puts "ECO cells resized: $resized"
-
-apply_padding
-detailed_placement
-foreach name [dict keys $locked] {
-    set inst [[block] findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+puts "ECO cells new or resized: [legalise_changed_cells $masters]"
 global_connect
-
-# The router keeps a net's old wire unless it is taken away.
-set rerouted 0
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    }
-}
-puts "ECO nets rerouted: $rerouted"
+puts "ECO nets rerouted: [destroy_changed_wires $before]"
 global_route -end_incremental -allow_congestion
+report_step global_route
 
 #------------------------------------------------------------------------------
-# Routing
+# Routing and antennas
 #------------------------------------------------------------------------------
-# Antennas are counted, not repaired here. Diodes placed beside locked scan
-# flops broke their padding, and moving a routed cell leaves its wires off
-# its pins (DRT-1010).
+# Rerouted long nets can break the antenna rule again, so diode repair and
+# routing alternate for up to three rounds. The diodes are padded like the
+# scan flops while they are legalised, because the legaliser does not keep
+# the padding of the locked cells beside them.
 set fill_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
-filler_placement $fill_masters
-global_connect
+set diode_master sky130_fd_sc_hd__diode_2
 
-# The router also works on the markers left by the route stage, so it is
-# capped like that stage.
-detailed_route \
-    -output_drc           [file rootname $eco_result].drc.rpt \
-    -droute_end_iter      10 \
-    -verbose 1
-set antenna_nets [check_antennas]
-puts "ECO antenna_nets $antenna_nets"
+for {set round 1} {1} {incr round} {
+    filler_placement $fill_masters
+    global_connect
+
+    # The router also works on the markers left by the route stage, so it
+    # is capped like that stage.
+    detailed_route \
+        -output_drc           [file rootname $eco_result].drc.rpt \
+        -droute_end_iter      10 \
+        -verbose 1
+    set antenna_nets [check_antennas]
+    puts "ECO round $round antenna_nets $antenna_nets"
+    report_step detailed_route_$round
+    if {$antenna_nets == 0 || $round == 3} {
+        break
+    }
+
+    # The diode repair legalises its diodes itself, so every routed cell is
+    # locked while it runs.
+    remove_fillers
+    set before  [signal_net_pins]
+    set masters [cell_masters]
+    set locked  {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    apply_padding
+    set_placement_padding -masters $diode_master -left 1 -right 1
+    repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "ECO round $round cells new: [legalise_changed_cells $masters]"
+    set_placement_padding -masters $diode_master -left 0 -right 0
+    global_connect
+    open_incremental_route $before
+    puts "ECO round $round nets rerouted: [destroy_changed_wires $before]"
+    global_route -end_incremental -allow_congestion
+}
 
 apply_padding
 check_placement -verbose
 
 save_stage $eco_result
-write_def [file rootname $eco_result].def
+report_step save

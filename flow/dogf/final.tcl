@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 open_stage $build_dir/route.odb
 set ::clock_tree_built 1
@@ -21,7 +22,7 @@ global_connect
 #------------------------------------------------------------------------------
 # Database and DEF
 #------------------------------------------------------------------------------
-# Both are written before extraction, which drops the router's patches.
+# Both are written before extraction, which rewrites the routed wires.
 save_stage $build_dir/final.odb
 write_def $build_dir/final.def
 
@@ -48,27 +49,9 @@ close $out
 #------------------------------------------------------------------------------
 # Routed timing
 #------------------------------------------------------------------------------
-# Each corner's parasitics come from the kit's extraction rules at its own
-# RC (maximum for the slow corner, minimum for the fast one).
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 extraction
-dict for {corner settings} $corners {
-    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.[dict get $settings rc].calibre
-    write_spef $build_dir/final.$corner.spef
-}
-dict for {corner settings} $corners {
-    read_spef -corner $corner $build_dir/final.$corner.spef
-}
-
-set report $build_dir/reports/final.timing.rpt
-file delete $report
-report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} -digits 3 >> $report
-report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts [format "TIMING final setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+extract_corner_parasitics $build_dir/final
+read_corner_parasitics $build_dir/final
+report_routed_figures final $build_dir/reports/final.timing.rpt
 foreach scene {slow fast} {
     foreach delay {max min} {
         puts "TIMING final $scene $delay"

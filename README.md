@@ -85,9 +85,11 @@ Open, with the figures of run r08 (all listed in `signoff/pending`):
 - Port timing from the core_clk pin: meas_ready misses setup by 2.4 ns and
   the measurement inputs miss hold by 1.1 ns, because of the tree's
   insertion delay (doc/design_review.rst, case c).
-- The closing ECO on the routed database (`make eco`) does not run: the
-  detailed router rejects some of the route stage's own wires at SRAM pins
-  (DRT-1010), so the final stage reads the route stage's database.
+- The closing ECO on the routed database (`make eco`) does not finish. Its
+  repairs run and the detailed router now reads the routed wires, since the
+  start's parasitics are extracted in a session of their own (extraction
+  rewrote the wires, which gave DRT-1010). The router then crashes while it
+  writes its routes back, so the final stage reads the route stage's database.
 - meas_valid is not registered before its first logic: it feeds the skid
   buffer's write enables and the meas_ready flop directly, where the plan asks
   for a flop first.
