@@ -346,7 +346,7 @@ clock-report: $(FLOW_DIR)/final.odb
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed signoff"; \
-	for check in handoff check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
+	for check in handoff check-liberty check-liberty-bad check-lef check-lef-bad check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
