@@ -98,6 +98,11 @@ set diode_master sky130_fd_sc_hd__diode_2
 
 apply_padding
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+global_route -start_incremental
+apply_padding
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion
 
 #------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -109,11 +114,8 @@ set hold_margin  0.03
 # for incremental update, so nothing is estimated again inside this block.
 # The test ports are released for the slew and hold repairs, so that the scan
 # enable tree and the shift paths are repaired too.
-global_route -start_incremental
-apply_padding
-detailed_placement
-global_connect
 estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 20 -slew_margin 10
