@@ -16,3 +16,6 @@ r08_gate_copies,9d73b7b,clock,0.013,0.000,0.037,,,,placement parasitics; 1093 ga
 r08_gate_copies,9d73b7b,global_route,-3.765,-476.195,0.033,0,,,after repair and antenna diodes; buffer chain on a labeler net
 r08_gate_copies,9d73b7b,route,,,,,259,,16 router iterations in 5792 s
 r08_gate_copies,9d73b7b,final,-3.286,-363.026,0.021,,88,564295,whole signoff run; insertion 4.682 ns and skew 0.924 ns
+r09_trial_b,83a3211,clock,-17.676,-4700.428,-0.032,,,,trial; unit regions and held bank cells; placement without timing
+r09_trial_g,83a3211,clock,-10.683,-2797.722,0.010,,,,trial; unit regions only; placement without timing
+r09_trial_e,83a3211,global_place,-2.229,-301.352,0.001,,,,trial; held bank cells only; timing-driven at 0.45
