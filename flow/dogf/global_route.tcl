@@ -98,11 +98,6 @@ set diode_master sky130_fd_sc_hd__diode_2
 
 apply_padding
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-global_route -start_incremental
-apply_padding
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion
 
 #------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -110,12 +105,16 @@ global_route -end_incremental -allow_congestion
 set setup_margin 0.0
 set hold_margin  0.03
 
-# The parasitics stay those of the global routes while the routes are open
-# for incremental update, so nothing is estimated again inside this block.
-# The test ports are released for the slew and hold repairs, so that the scan
-# enable tree and the shift paths are repaired too.
-estimate_parasitics -global_routing
+# The routes stay open for incremental update from the diodes' legalisation
+# to the end of the repair, and the parasitics are estimated once at the
+# start. An estimate after legalisation stops with EST-0104. The test ports
+# are released for the slew and hold repairs, so that the scan enable tree
+# and the shift paths are repaired too.
 global_route -start_incremental
+estimate_parasitics -global_routing
+apply_padding
+detailed_placement
+global_connect
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 20 -slew_margin 10
