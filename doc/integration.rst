@@ -13,26 +13,31 @@ dogf Integration Notes
 The dogf block is the occupancy grid filter of the parking-assist radar
 processor. It takes 512 measurement words per frame from the sensor-fusion
 block on its west edge and sends one object list per frame to the
-safety-processor interface on its east edge. It is a hard block on sky130hd
-with ten SRAM macros, one power and one ground net, and signals on met1 to
-met4. The behaviour at the ports is given in the dogf Interface
-Specification, and the implementation in the dogf Block Specification.
+safety-processor interface on its east edge. It is a hard block on sky130hd,
+2314.020 um by 3077.280 um, with ten SRAM macros, one supply and one ground
+net on met5, and signals on met1 to met4. The behaviour at the ports is
+given in the dogf Interface Specification, and the implementation in the
+dogf Block Specification.
+
+The block is not signed off. The views in ``views/`` come from the routed
+database of run r08, and the misses that matter to the chip are listed in
+section 11.
 
 2. Ports
 ========
 
-The ports and the edges they are placed on are given in the table below.
-The pin order comes from the layout and is delivered with the views.
+The ports and their edges are given in the table below. Pin coordinates and
+layers are given in the dogf Pin Order.
 
 =============  =====  =====  ========  =====================================
-Port           Dir    Width  Edge      Clock
+Port           Dir    Width  Edge      Timing
 =============  =====  =====  ========  =====================================
-core_clk       in     1      West
+core_clk       in     1      West      Clock
 core_rst_n     in     1      West      Asynchronous
 meas_data      in     128    West      core_clk
 meas_valid     in     1      West      core_clk
 meas_ready     out    1      West      core_clk
-obj_clk        in     1      East
+obj_clk        in     1      East      Clock
 obj_rst_n      in     1      East      Asynchronous
 obj_data       out    64     East      obj_clk
 obj_valid      out    1      East      obj_clk
@@ -43,26 +48,50 @@ scan_in        in     8      South     core_clk in shift mode
 scan_out       out    8      South     core_clk in shift mode
 =============  =====  =====  ========  =====================================
 
-The west pins sit in the channel between the second and third macro rows
-from the north, and the east pins in the channel between the third and
-fourth. Every output leaves from a flop, and every input except the resets
-and scan controls goes first to a flop.
+Every output leaves from a flop, and every input except the resets and scan
+controls goes first to a flop.
 
-3. Clocks and Resets
-====================
+3. Clocks
+=========
 
-The clocks are given in the table below. They are asynchronous to each
-other, and the block synchronises every crossing itself.
+The two clocks are asynchronous to each other, and the block synchronises
+every crossing itself. Their pins are given in the table below.
 
-=========  =====================  ==============  ==================================
-Clock      Functional             Shift           Insertion delay target
-=========  =====================  ==============  ==================================
-core_clk   12.658 ns (79 MHz)     40 ns (25 MHz)  3.0 ns, skew 0.6 ns
-obj_clk    20 ns (50 MHz)         40 ns (25 MHz)  Small local tree
-=========  =====================  ==============  ==================================
+=========  ====  =====  ===========  ===========  ==================  ==============
+Clock pin  Edge  Layer  x (um)       y (um)       Functional          Shift
+=========  ====  =====  ===========  ===========  ==================  ==============
+core_clk   West  met3   0.400        1943.780     12.658 ns (79 MHz)  40 ns (25 MHz)
+obj_clk    East  met3   2313.620     1246.100     20 ns (50 MHz)      40 ns (25 MHz)
+=========  ====  =====  ===========  ===========  ==================  ==============
 
-The measured insertion delays are in the Liberty model. In shift mode both
-clocks must come from the same tester clock.
+In shift mode both clocks must come from the same tester clock. The
+specification's targets for each tree are 3.0 ns insertion and 0.6 ns skew
+at ss_100C_1v60 (dogf Block Specification, section 8.1).
+
+The insertion delay and skew that the chip's tree must balance against are
+given in the table below, from the clock pin to the block's sinks. Run r08
+is the routed database that the views come from. Run r09 carries the new
+hand-built core_clk tree, and its figures come from the clock stage with
+placement-estimated parasitics, since that tree is not yet routed. On run
+r08 the routed tree measured 7% more than its clock stage estimate.
+
+=========  ============  ===================  ===============  ==========  ==================
+Clock      Corner        Insertion (ns)       Skew (ns)        Run         Parasitics
+=========  ============  ===================  ===============  ==========  ==================
+core_clk   ss_100C_1v60  4.682                0.924            r08         Routed
+core_clk   ss_100C_1v60  2.926                0.368            r09         Placement estimate
+core_clk   ff_n40C_1v95  1.116                0.164            r09         Placement estimate
+obj_clk    ss_100C_1v60  1.398                0.184            r08         Routed
+obj_clk    ss_100C_1v60  1.301                0.103            r09         Placement estimate
+=========  ============  ===================  ===============  ==========  ==================
+
+No insertion figure has been measured at the typical corner. The Liberty
+model at tt_025C_1v80 times every port from the clock pins, so its arcs
+contain the tree at that corner and should be used for it. No fast-corner
+figure exists for obj_clk or for the routed tree of run r08.
+
+4. Resets
+=========
 
 Both resets are active low. Each may be asserted asynchronously and must be
 held low for at least 200 ns. Release is synchronised inside the block, so
@@ -72,107 +101,113 @@ Specification, section 7. After a core reset the block clears its grid and
 holds meas_ready low for at most 520 core_clk cycles. Both resets must be
 held high in shift mode.
 
-4. Port Budgets
+5. Port Budgets
 ===============
 
-The budgets in the table below give the time that the chip and the
-neighbouring block may take outside dogf. They are counted from the mean
-arrival of the clock at the block's registers, not from the clock pin. The
-chip must therefore add the block's insertion delay from the Liberty model
-when it budgets its own paths.
+The port budgets are counted from the block's clock pins (pin timing). The
+external delay is the time that the chip and the neighbouring block may take
+outside dogf, measured from the clock edge at the dogf clock pin. The block's
+share is the period less the external delay and the 0.38 ns setup
+uncertainty, and the clock tree's insertion delay is spent inside that
+share. The budgets are given in the table below.
 
-=============================  ========  ==========  ==========  ==============
-Ports                          Clock     Max (ns)    Min (ns)    Inside (ns)
-=============================  ========  ==========  ==========  ==============
-meas_data, meas_valid (in)     core_clk  8.2         0.0         4.08
-meas_ready (out)               core_clk  8.2         0.0         4.08
-obj_ready (in)                 obj_clk   9.0         0.0         10.62
-obj_data, obj_valid (out)      obj_clk   9.0         0.0         10.62
-=============================  ========  ==========  ==========  ==============
-
-A timing check of these ports referenced to the clock pins is still open.
-It will be made after clock tree synthesis, and its figures will be given
-with the views.
-
-5. Measurement Port Ready
-=========================
+=============================  ========  =========  ==========  ==========  ===========
+Ports                          Clock     Period     Max (ns)    Min (ns)    Inside (ns)
+=============================  ========  =========  ==========  ==========  ===========
+meas_data, meas_valid (in)     core_clk  12.658 ns  8.2         0.0         4.078
+meas_ready (out)               core_clk  12.658 ns  8.2         0.0         4.078
+obj_ready (in)                 obj_clk   20.0 ns    9.0         0.0         10.62
+obj_data, obj_valid (out)      obj_clk   20.0 ns    9.0         0.0         10.62
+=============================  ========  =========  ==========  ==========  ===========
 
 The fusion block sits across the die and samples meas_ready late, so the
-block gives 8.2 ns of the 12.658 ns cycle, 65%, to the outside. meas_ready
-leaves a flop with no logic after it, placed within about 150 um of its pin.
-The chip route from that pin to the fusion block, together with the fusion
-block's own input path, must fit in the 8.2 ns. A two-entry skid buffer
-inside the block absorbs the word that arrives while the registered ready
-falls. The handshake stays plain valid/ready, so the sender needs no
-look-ahead.
+chip route from the meas_ready pin to the fusion block, together with the
+fusion block's own input path, must fit in the 8.2 ns. meas_ready leaves a
+flop with no logic after it, placed within about 150 um of its pin, and a
+two-entry skid buffer inside the block takes the word that arrives while the
+registered ready falls. The handshake stays plain valid/ready.
 
-6. Hand-off Views
-=================
+Because the core_clk insertion counts inside the 4.078 ns, meas_ready cannot
+meet its budget with the 4.682 ns tree of run r08. The 2.926 ns tree of run
+r09 leaves about 1.15 ns for the flop and its wire to the pin.
 
-The views in the table below are built by ``make handoff`` from a clean
-checkout into ``build/flow/handoff/``. Timing through the SRAMs rests on
-their typical-only views and is an estimate.
+The scan ports are timed in shift mode by the shift mode's SDC, which is
+delivered with the views.
 
-=========  =======================================================================
-View       Content
-=========  =======================================================================
-GDS        Layout of the routed block
-LEF        Abstract with the pins and the met5 supply pins; every used layer
-           is obstructed whole, so the free reserved tracks are not yet
-           open in it
-Liberty    Timing model at ss_100C_1v60 and ff_n40C_1v95, each written in a
-           session with only its own corner loaded
-Netlist    Gate-level Verilog of the routed block, scan chains included,
-           with and without supply pins
-SPEF       Parasitics of the routed block at maximum and minimum RC
-SDC        Functional constraints as the flow reads them; the shift mode's
-           are ``constraints/shift.sdc``
-=========  =======================================================================
+6. Timing Models
+================
 
-7. Layout
-=========
+The Liberty models are given in the table below. Each was written by
+``write_timing_model`` in a session with only its own corner loaded, so that
+no corner takes another's clock-to-output.
 
-The block is a rectangle 1.33 times as tall as it is wide. The first
-synthesis sets its size, which is estimated at about 2,295 um by 3,052 um of
-core. The supply pins are horizontal met5 straps across the whole block. The
-chip grid connects to them on met5, and met5 carries no signal.
+========================  ============  ========================================
+File                      Corner        Parasitics
+========================  ============  ========================================
+dogf_ss_100C_1v60.lib     Slow          Final extraction, maximum RC
+dogf_tt_025C_1v80.lib     Typical       Extracted with the kit's nominal rules
+dogf_ff_n40C_1v95.lib     Fast          Final extraction, minimum RC
+========================  ============  ========================================
+
+The models are written from the functional constraints without the driving
+cell on the clock ports, which would otherwise be added to every arc. Every
+port arc starts at a clock pin and includes the clock tree. The models carry
+no OCV derate, so the chip applies its own. The SRAM timing inside comes
+from the kit's typical-only SRAM view, so every arc through an SRAM is an
+estimate.
+
+7. Power
+========
+
+The supply pins vccd1 and vssd1 are horizontal met5 straps across the whole
+block, 56 of each, 3.2 um wide. The chip grid connects to them on met5, and
+met5 carries no signal.
+
+The static drop measured on run r08 is given in the table below. It was
+analysed with the block fed at its met5 pins, 4 mW per SRAM macro and the
+standard-cell activity of the workload run.
+
+=======  ===========  ==================
+Rail     Drop         Limit
+=======  ===========  ==================
+vccd1    0.056%       3% of the supply
+vssd1    0.059%       3% of the supply
+=======  ===========  ==================
+
+The block is the only level of this project, so the 3% per rail of the dogf
+Block Specification, section 7, is the block's own limit from its pins. The
+chip grid's drop to those pins adds to the block's drop.
+
+8. Reserved met4 Tracks
+=======================
 
 Every fourth met4 track is reserved for the chip's routing from the fusion
 block to the pads. met4 is vertical with a pitch of 0.92 um, so a reserved
-track falls every 3.68 um, at x = 0.46 + 3.68 m in the block's track grid.
+track falls every 3.68 um, at x = 0.46 + 3.68 m in the block's coordinates.
 The block must be placed with its origin on a multiple of 3.68 um from the
 chip's met4 track origin, so that its reserved tracks fall on the chip's.
 
-The SRAMs' own met4 obstructions cover nearly the whole width of both macro
-columns, so only the reserved tracks through the spine and the edge margins
-are free from the south edge to the north edge. The estimated map in core
-coordinates is given in the table below. The final figures come from the
-routed layout, and the LEF shows the same map.
+The block holds 629 reserved tracks. In the r08 abstract, 258 of them are
+open from the south edge to the north edge, each as a 0.90 um gap in the
+met4 obstruction. In the r08 layout 259 carry no block shape on the wire
+itself. The extra one, at x = 70.38 um, has SRAM met4 within spacing of the
+wire and stays closed in the abstract. The measured map is given in the
+table below.
 
-=================  =================  ===============  ======================
-Region             x (um, estimate)   Reserved tracks  Free for the chip
-=================  =================  ===============  ======================
-West margin        0 to 60            about 16         Yes
-West macro column  60 to 743          about 186        No, SRAM met4
-Spine              743 to 1,552       about 220        Yes
-East macro column  1,552 to 2,235     about 186        No, SRAM met4
-East margin        2,235 to 2,295     about 16         Yes
-=================  =================  ===============  ======================
+===================  ======================  ======  =================================
+Region               x of tracks (um)        Tracks  Open to the chip
+===================  ======================  ======  =================================
+West margin          0.46 to 66.70           19      Yes
+West margin          70.38                   1       No, SRAM met4 within spacing
+West macro column    74.06 to 751.18         185     No, SRAM met4
+Spine                754.86 to 1,560.78      220     Yes
+East macro column    1,564.46 to 2,241.58    185     No, SRAM met4
+East margin          2,245.26 to 2,311.50    19      Yes
+===================  ======================  ======  =================================
 
-The block's own routing, power grid and pins stay out of every reserved
-track. The tracks over the macro columns are a known miss of the
-manufacturability rule, listed in the dogf Design Review.
-
-8. Power
-========
-
-The static drop limit is 3% of the supply per rail, from the chip's supply to
-the cells. The chip's drop to the block's met5 pins and the block's own drop
-from those pins add, so the limit is shared between the two levels. The
-block is analysed from its pins with 4 mW per SRAM macro and the activity of
-its workload run, and its measured drop is delivered with the views. The
-chip's grid must keep its drop to the block's pins within the rest of the
-3%.
+The tracks over the macro columns are blocked by the kit SRAMs' own met4,
+which no offset or orientation of the macros avoids (dogf Block
+Specification, section 6.4).
 
 9. Test
 =======
@@ -181,3 +216,48 @@ The block has full scan in eight balanced chains from scan_in[i] to
 scan_out[i], shifted at 25 MHz with scan_en and scan_mode high. scan_mode
 takes the resets past their synchronisers, so shifting never resets a flop.
 In functional mode scan_en and scan_mode must be held low.
+
+10. Hand-off Views
+==================
+
+The views and the make targets that build them are given in the table below.
+``make handoff`` builds every view from a clean checkout into
+``build/flow/handoff/``.
+
+=========================  ================================================================
+Target                     Output
+=========================  ================================================================
+``make handoff``           GDS, LEF, a Liberty model and a SPEF per corner, the gate-level
+                           netlist with and without supply pins, and an SDC per mode
+                           (func, shift)
+``make release-views``     Copies the LEF and the three Liberty models into ``views/``
+``make check-liberty``     Checks each Liberty model against the database's own timing
+``make check-lef``         Checks the LEF's pins, obstructions and open reserved tracks
+                           against the database
+``make pin-order``         Writes the dogf Pin Order (``doc/pin_order.rst``) from the
+                           placed database
+=========================  ================================================================
+
+11. Open Items
+==============
+
+The last sign-off run on the r08 database ended with SIGNOFF OPEN, so the
+block is not signed off. The misses that matter to the chip are given in the
+table below, with their figures at run r08.
+
+=========================  ================================================================
+Item                       State at run r08
+=========================  ================================================================
+Setup                      -3.286 ns at ss_100C_1v60, 402 endpoints. Hold meets.
+core_clk tree              4.682 ns insertion and 0.924 ns skew, over the 3.0 ns and
+                           0.6 ns targets
+Router markers             257, of which 50 are shorts
+DRC                        88 deck violations
+LVS                        23 shorts
+Antenna                    118 nets
+Slew                       1,914 pins over the limit at ss_100C_1v60, and clock pins over
+                           150 ps at tt_025C_1v80
+New core_clk tree          Built in run r09 and measured at the clock stage, not yet
+                           routed
+Views                      ``views/`` holds the LEF and Liberty models of run r08
+=========================  ================================================================

@@ -88,33 +88,16 @@ estimate_parasitics -global_routing
 report_routed_timing global_route
 
 #------------------------------------------------------------------------------
-# Antennas
-#------------------------------------------------------------------------------
-# Diodes go in ahead of the timing repair, so that the repair sees their load
-# and no net is repaired twice. The ratio margin leaves room for the detailed
-# router's own detours. Diodes only, because a jumper is built on the layer
-# above and met5 carries no signal.
-set diode_master sky130_fd_sc_hd__diode_2
-
-apply_padding
-repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-
-#------------------------------------------------------------------------------
 # Repair on global-route parasitics
 #------------------------------------------------------------------------------
 set setup_margin 0.0
 set hold_margin  0.03
 
-# The routes stay open for incremental update from the diodes' legalisation
-# to the end of the repair, and the parasitics are estimated once at the
-# start. An estimate after legalisation stops with EST-0104. The test ports
-# are released for the slew and hold repairs, so that the scan enable tree
-# and the shift paths are repaired too.
+# The parasitics stay those of the global routes while the routes are open
+# for incremental update, so nothing is estimated again inside this block.
+# The test ports are released for the slew and hold repairs, so that the scan
+# enable tree and the shift paths are repaired too.
 global_route -start_incremental
-estimate_parasitics -global_routing
-apply_padding
-detailed_placement
-global_connect
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 20 -slew_margin 10
@@ -129,11 +112,19 @@ detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-# Nets that the repair rebuilt are checked again, and a new violation gets a
-# diode of its own. No slew repair follows, because a diode's load is a small
-# part of any repaired net's.
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+# The ratio margin leaves room for the detailed router's own detours. Diodes
+# only, because a jumper is built on the layer above and met5 carries no
+# signal. No slew repair follows: in run r08 a repair after the diodes strung
+# nine buffers on one labeler net (-3.3 ns), and a diode's load is a small
+# part of any repaired net's. With the diodes ahead of the repair instead,
+# the estimate that the repair needs stopped the stage with EST-0104.
+set diode_master sky130_fd_sc_hd__diode_2
+
 apply_padding
-repair_antennas $diode_master -iterations 3 -ratio_margin 30 -diode_only -allow_congestion
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
 apply_padding
 detailed_placement
