@@ -288,10 +288,13 @@ is kept under about 9 ns per stage at placement, and every hop between a
 macro and the spine is a registered stage. An SRAM read leaves about 5.2 ns
 from the falling-edge data to the capture flop.
 
-The port budgets are counted from the mean clock arrival at the block's
-registers (``at_mean_arrival`` in the SDC). The time left inside the block
-is the period less the external delay and the setup uncertainty, as given in
-the table below. Every minimum delay is 0.0 ns.
+The port budgets are counted from the block's clock pins, so the clock
+tree's insertion delay is spent inside the block. The time left inside the
+block is the period less the external delay and the setup uncertainty, as
+given in the table below. It holds the insertion, the clock-to-output or
+setup time and the path to or from the pin. Every minimum delay is 0.0 ns,
+so each input path must be longer at the fast corner than the capture
+flop's insertion plus 50 ps.
 
 =============================  =========  ===========  ===========  ===========
 Ports                          Period     External     Uncertainty  Inside
@@ -437,8 +440,8 @@ block's supply pins are on met5, and signals use met1 to met4 only.
 
 The static drop limit is 3% of the supply per rail. The analysis assumes
 4 mW per SRAM macro and takes the standard-cell activity from the workload
-run. The limit is shared with the chip's grid, as described in the dogf
-Integration Notes.
+run. The block is the only level of the project, so the limit is its own,
+and the chip grid's drop to the block's met5 pins adds to it.
 
 8. Clock Tree and Test
 ======================
