@@ -9,8 +9,11 @@ dogf Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second
-review of the corrected plan found five more faults. Every fault is listed in
-the table below with the case that shows it, its severity, the fix or the
+review of the corrected plan found five more faults. When the clock stage
+was rebuilt with a trunk, spine and ribs placed by script, the new clock tree
+section (dogf Block Specification, section 8.1) was reviewed once more
+against the requirements and the plan alone, and its eight findings close
+the table. Every fault is listed in the table below with the case that shows it, its severity, the fix or the
 reason for none, and the test or run that covers it. The runs are those of
 the testbench described in the dogf Block Specification, section 9.
 
@@ -177,3 +180,64 @@ the testbench described in the dogf Block Specification, section 9.
        included, and the pointer synchronisers are two stages longer than
        it. The object port's output register is outside the core reset.
      - core_reset_sweep, resets_random
+   * - **Insertion over the limit once routed.** The section gives 2.93 ns at
+       the clock stage and a routed tree 7% above its clock-stage figure in
+       run r08, so the routed tree comes to about 3.13 ns against 3.0 ns.
+     - Serious
+     - Open. The clock stage must reach about 2.80 ns, for example by taking
+       out the clkinv_4 pre-drivers of the spine and ribs (about 0.35 ns by
+       the reviewer's estimate, not yet derived or run).
+     - clock report on the routed database (open)
+   * - **Port registers late on the tree.** The measurement port registers
+       stand near the west pin, but their clock runs to the spine and back
+       along the channel. At 2.93 ns of insertion meas_ready keeps
+       12.658 - 8.2 - 0.38 - 2.93 = 1.15 ns for clock to output and the
+       wire, and with 1.12 ns at the fast corner every measurement input
+       needs about 1.2 ns of hold delay.
+     - Serious
+     - Open. The port registers need taps of their own with a stated
+       arrival, and meas_ready's path must be derived with its clock to
+       output.
+     - slack and clocks in the sign-off run (open)
+   * - **Derivation misses the longest path.** The spine load leaves out
+       the wire to the southern bands (0.21 to 0.30 pF more), and the
+       derived path is 2.93 mm where the longest runs about 3.5 mm. The
+       close agreement with the measurement comes from errors that cancel.
+     - Moderate
+     - Open. Derive the longest path with the full spine net and the far
+       end's slew into each next stage.
+     - section 8.1
+   * - **Object FIFO band over one rib.** 16 words of 65 flops in copies of
+       8 give 144 gate copies, more than the 96 sinks that one rib serves.
+     - Moderate
+     - Open. Size ribs by sink count and derive that rib again.
+     - clock report (open)
+   * - **Gate-copy enables not timed.** A copy's clock pin arrives before
+       the registers that launch its enable, which loses up to 0.48 ns of
+       the cycle, and copying multiplies the enable loads by up to nine.
+     - Moderate
+     - Open. Repair and time every enable net after the copies with
+       propagated clocks. The sign-off's gating check times them.
+     - slack (gating) in the sign-off run
+   * - **Delay-cell balancing not costed.** Up to 0.70 ns of delay cells
+       below the taps of ungated sinks and SRAM pins is not common to launch
+       and capture, scales differently over corners from the clock gates,
+       and adds clock power.
+     - Moderate
+     - Open. State the delay-cell count, clock power and fast-corner hold
+       cost, or balance with the same cell as the gates.
+     - power and hold in the sign-off run
+   * - **Slew and edges at one corner only.** The clock pin slew is given
+       at the typical corner, the gate-copy load differs between the table
+       and the text (0.02 and 0.035 pF), and the falling edge that the
+       SRAM read data follows is not derived.
+     - Moderate
+     - The 150 ps limit is the sign-off's clocks check at the typical
+       corner. The load figure and the falling edge stay open.
+     - clocks in the sign-off run
+   * - **Gating rule narrower than the plan.** The section gates groups of
+       eight bits or more, where the plan gates every register group with an
+       enable.
+     - Minor
+     - Open. The RTL is frozen, and the rule stands as built.
+     - section 8.1
