@@ -96,13 +96,15 @@ set hold_margin  0.03
 # The parasitics stay those of the global routes while the routes are open
 # for incremental update, so nothing is estimated again inside this block.
 # The test ports are released for the slew and hold repairs, so that the scan
-# enable tree and the shift paths are repaired too.
+# enable tree and the shift paths are repaired too. Removing a buffer inside
+# the incremental route overflowed an edge's usage counter (GRT-0228), so the
+# timing repair keeps the buffers.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 20 -slew_margin 10
 read_constraints $func_sdc
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin
