@@ -19,5 +19,5 @@ r08_gate_copies,9d73b7b,final,-3.286,-363.026,0.021,,88,564295,whole signoff run
 r09_trial_b,83a3211,clock,-17.676,-4700.428,-0.032,,,,trial; unit regions and held bank cells; placement without timing
 r09_trial_g,83a3211,clock,-10.683,-2797.722,0.010,,,,trial; unit regions only; placement without timing
 r09_trial_e,83a3211,global_place,-2.229,-301.352,0.001,,,,trial; held bank cells only; timing-driven at 0.45
-r09_clock_route,e921ea0,clock,-0.237,-0.237,0.050,,,,placement parasitics; scripted trunk spine ribs and taps; insertion 2.926 ns skew 0.368 ns
-r09_clock_route,e921ea0,global_route,-1.533,-29.533,-0.172,0,,,repair first then 3500 diodes; -0.473 ns and +0.030 ns before the diodes
+r09_clock_route,804c1d7,clock,-0.237,-0.237,0.050,,,,placement parasitics; scripted trunk spine ribs and taps; insertion 2.926 ns skew 0.368 ns
+r09_clock_route,804c1d7,global_route,-1.533,-29.533,-0.172,0,,,repair first then 3500 diodes; -0.473 ns and +0.030 ns before the diodes
