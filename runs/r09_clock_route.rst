@@ -97,7 +97,59 @@ Slack    Path
 The gate-enable path is the one the review of the clock section points to:
 a gate copy is clocked before the registers that launch its enable.
 
-4. Detailed Route
-=================
+4. Detailed Route and Final Stage
+=================================
 
-The detailed route had not ended when this record was written.
+The detailed route took 5,480 s on 14 threads and the final stage 72 s.
+They printed these lines.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 62304.     (first iteration)
+   [INFO DRT-0199]   Number of violations = 532.       (sixteenth iteration)
+   Viol/Layer        mcon   met1   met2   met4
+   Metal Spacing        0    182     31      3
+   Short                0    269     44      0
+   ROUTE antenna_nets 114
+   TIMING final setup_wns_ns -1.542 setup_tns_ns -15.082 hold_wns_ns -0.134
+
+The figures before and after are given in the table below (extracted
+parasitics at the final stage, slow corner for setup).
+
+======================  ==============  ==============
+Figure                  r08             r09
+======================  ==============  ==============
+Setup WNS               -3.286 ns       -1.542 ns
+Setup TNS               -363.0 ns       -15.1 ns
+Hold WNS                +0.021 ns       -0.134 ns
+Router markers          257             532
+Antenna nets            118             114
+======================  ==============  ==============
+
+The r08 hold figure was measured with the port budgets counted from the
+mean arrival. The worst setup path is still the moment table's read into
+the resolution (-1.54 ns), then the ingest's read pointer into the enables
+of its frame gate copies (-0.76 ns). The router ends with more markers than
+in r08, most of them met1 shorts and spacing, because the scripted tree,
+the 1,833 gate copies and 3,500 diodes add cells to the spine's rows.
+
+The clock report on the routed database printed these lines. The routed
+tree came out 27% above its clock-stage figure (2.926 ns), against 7% in
+r08, so the scripted tree misses insertion and skew once routed.
+
+::
+
+   FAIL  core_clk.insertion   3.717 ns at u_ingest.sensor_model\[34\]$_DFF_P_/CLK (limit 3.0 ns)
+   FAIL  core_clk.skew        0.968 ns, earliest 2.749 ns at g_lane\[5\].u_lane.prior_y_s3\[2\]$_DFF_P_/CLK (limit 0.6 ns)
+   PASS  obj_clk.insertion    1.328 ns at u_objout.obj_data\[12\]$_DFF_PN0_/CLK (limit 3.0 ns)
+   PASS  obj_clk.skew         0.100 ns, earliest 1.228 ns at u_objout.hunting$_DFFE_PN1P_/CLK (limit 0.6 ns)
+
+.. image:: r09_final.png
+   :width: 60%
+
+5. Not Run
+==========
+
+No whole ``signoff`` run was made on r09, and its database is not the one
+the views in ``views/`` were written from. The manufacturability check and the
+stream were not run on it, and neither was the ECO stage.

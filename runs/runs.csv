@@ -21,3 +21,5 @@ r09_trial_g,83a3211,clock,-10.683,-2797.722,0.010,,,,trial; unit regions only; p
 r09_trial_e,83a3211,global_place,-2.229,-301.352,0.001,,,,trial; held bank cells only; timing-driven at 0.45
 r09_clock_route,804c1d7,clock,-0.237,-0.237,0.050,,,,placement parasitics; scripted trunk spine ribs and taps; insertion 2.926 ns skew 0.368 ns
 r09_clock_route,804c1d7,global_route,-1.533,-29.533,-0.172,0,,,repair first then 3500 diodes; -0.473 ns and +0.030 ns before the diodes
+r09_clock_route,804c1d7,route,,,,,532,,16 router iterations in 5480 s on 14 threads; 114 antenna nets
+r09_clock_route,804c1d7,final,-1.542,-15.082,-0.134,,,,extracted; no whole signoff run

@@ -28,15 +28,15 @@ view with a 10% derate, so every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 36,000 | 34,158 at eight lanes after synthesis | runs/r01_synthesis.rst |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -3.286 ns, 402 endpoints (routed, extracted); -1.533 ns, TNS -29.5 ns at global route | r08; r09 |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | +0.021 ns under the mean-arrival budgets of r08; -0.172 ns at global route | r08; r09 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -3.286 ns, 402 endpoints (r08); -1.542 ns, TNS -15.1 ns (r09), routed and extracted | r08; r09 |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | +0.021 ns under the mean-arrival budgets of r08; -0.134 ns routed | r08; r09 |
 | Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | meas_ready -0.732 ns at global route | r09 |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench workload run |
 | Object list latency | <= 2,400 core_clk cycles | 976 | bench workload run |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2, held as constants | runs/freeze.rst |
 | Starting utilization | 45% | 45.05% | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 4.682 ns, 0.924 ns routed; 2.926 ns, 0.368 ns at the clock stage | r08; r09 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.398 ns, 0.184 ns routed; 1.301 ns, 0.103 ns at the clock stage | r08; r09 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 4.682 ns, 0.924 ns routed (r08); 2.926 ns, 0.368 ns at the clock stage and 3.717 ns, 0.968 ns routed (r09) | r08; r09 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.398 ns, 0.184 ns routed (r08); 1.328 ns, 0.100 ns routed (r09) | r08; r09 |
 | Clock pin slew at tt | 150 ps | 205 ps routed; 126 ps at the clock stage | r08; r09 |
 | Static IR drop | 3% per rail, 4 mW per SRAM | 0.056% (vccd1), 0.059% (vssd1), fed at the met5 block pins | r08 |
 | Power | recorded | 123.5 mW on the workload at tt_025C_1v80 | r08 |
@@ -44,7 +44,7 @@ view with a 10% derate, so every figure through an SRAM is an estimate.
 | Clock trunk below met3 | none | 6.3 mm of trunk wire on met1 and met2 | r08 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r08 |
 | Reserved met4 tracks | no block shape | 317 SRAM pin stubs on tracks that cross an SRAM; 258 of 629 tracks open edge to edge in the LEF | r08 |
-| Routing and DRC | clean | 257 router markers, 88 deck violations, 23 LVS shorts, 118 antenna nets | r08 |
+| Routing and DRC | clean | 257 router markers, 88 deck violations, 23 LVS shorts, 118 antenna nets (r08); 532 router markers, 114 antenna nets (r09, deck and LVS not run) | r08; r09 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | CI, r08 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | CI, r08 |
 
@@ -80,16 +80,19 @@ Closed:
 
 Open (all listed in `signoff/pending`):
 
-- The new tree is not yet routed. The routed figures of r08 miss insertion
-  (4.68 ns), skew (0.92 ns) and clock pin slew (205 ps). A review of the new
-  clock section (doc/design_review.rst) expects about 3.13 ns once routed.
-- Setup: -3.29 ns routed in r08. At global route in r09 the worst paths
-  are the moment table's read into the resolution (-1.53 ns), meas_ready
+- Clock tree: the scripted tree meets its limits at the clock stage
+  (2.93 ns, 0.37 ns) but routed in r09 it reaches 3.72 ns insertion and
+  0.97 ns skew, 27% over its clock-stage figure. r08's tree routed to
+  4.68 ns and 0.92 ns with 205 ps of clock pin slew. No whole `signoff` run
+  was made on r09.
+- Setup: -3.29 ns routed in r08, -1.54 ns (TNS -15.1 ns) routed in r09.
+  At global route in r09 the worst paths are the moment table's read into the resolution (-1.53 ns), meas_ready
   from the clock pin (-0.73 ns), clock gate enables in the ingest (-0.60 ns)
-  and lane to labeler (-0.49 ns). Hold misses by 0.17 ns after the antenna
-  diodes, which no repair follows.
+  and lane to labeler (-0.49 ns). Hold misses by 0.13 ns routed in r09, after
+  the antenna diodes, which no repair follows.
 - Routing: 257 router markers, 88 deck violations, 23 LVS shorts and 118
-  antenna nets in r08.
+  antenna nets in r08; 532 markers (mostly met1 shorts and spacing) and 114
+  antenna nets in r09.
 - Placement by data flow: unit regions and held bank cells missed setup by
   10 to 18 ns at the clock stage (runs/r09_placement_trials.rst), so the
   flow keeps r08's timing-driven placement at a density of 0.60.
