@@ -175,10 +175,11 @@ check-scan-bad: $(FLOW_DIR)/stitch.odb
 #------------------------------------------------------------------------------
 # Clock tree, routing and stream
 #------------------------------------------------------------------------------
-.PHONY: cts global_route route eco route-picture final-picture final gds
+.PHONY: cts global_route route_clock route eco route-picture final-picture final gds
 
 cts: $(FLOW_DIR)/clock.odb
 global_route: $(FLOW_DIR)/global_route.odb
+route_clock: $(FLOW_DIR)/route_clock.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
@@ -186,7 +187,8 @@ gds: $(FLOW_DIR)/final.gds
 
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/global_route.odb constraints/func.sdc))
+$(eval $(call flow_stage,route_clock,$(FLOW_DIR)/global_route.odb flow/dogf/wires.tcl))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc))
 # The closing ECO repairs timing and design rules on routed parasitics. The
 # route stage's parasitics are extracted in a session of their own, because
 # extraction rewrites the wires of the database in its session. The stage is

@@ -795,8 +795,14 @@ proc read_via_generate {lef_file rule_name} {
 
 set tech        [[ord::get_db] getTech]
 set clock_rule  [odb::dbTechNonDefaultRule_create [block] clock_2cut]
-foreach layer_name {met1 met2 met3 met4} {
-    set layer [$tech findLayer $layer_name]
+# The rule names every routing layer, li1 and met5 too: the detailed router
+# looks up the rule's layer for each path of a net under the rule, pin access
+# on li1 included, and without one it crashed writing a routed net back
+# (signal 11 in dbWireEncoder::newPath, in the ECO stage).
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
     set layer_rule [odb::dbTechLayerRule_create $clock_rule $layer]
     $layer_rule setWidth [$layer getWidth]
     $layer_rule setSpacing [$layer getSpacing]

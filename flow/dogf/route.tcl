@@ -4,7 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage $build_dir/global_route.odb
+# The clock trunk is routed and fixed already (route_clock.tcl), so the
+# router takes it as it stands and routes the other nets around it.
+open_stage $build_dir/route_clock.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
