@@ -406,8 +406,11 @@ in the table below.
 ==============  ===========================================  ===========================================
 Rule            Requirement                                  Implementation
 ==============  ===========================================  ===========================================
-Clock layers    Clock nets above the leaf buffers on met3    Layer range and a non-default rule with
-                and met4 only                                two-cut vias on those nets
+Clock layers    Clock nets above the leaf buffers on met3    A non-default rule with two-cut vias on
+                and met4 only                                those nets; they are routed alone, global
+                                                             and detailed, with the layer range
+                                                             narrowed to met3-met4, and fixed before
+                                                             the other nets are routed
 Cell padding    One site on each side of every scan flop,    ``set_placement_padding`` of one site
                 full adder and four-input mux                (0.46 um) on those masters before every
                                                              legalisation

@@ -404,6 +404,16 @@ set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set leaf_split_buffer  sky130_fd_sc_hd__clkbuf_8
 
 apply_padding
+# Each tap's sinks before the tree builder runs, so that a sink it drops can
+# be found afterwards.
+set tap_sinks {}
+foreach tap_net_name $tap_nets {
+    dict set tap_sinks $tap_net_name [lmap iterm [[[block] findNet $tap_net_name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        list [$iterm getInst] [[$iterm getMTerm] getName]
+    }]
+}
+
 # Gate copies and registers stand on separate taps, so each tap gets one
 # tree. The tree builder treats the gate copies as macros with an insertion
 # delay of their own; they are clustered like the registers, at most 12
@@ -423,6 +433,67 @@ clock_tree_synthesis \
 dict for {master type} $sram_master_types {
     $master setType $type
 }
+
+# The tree builder can drop a sink: in runs r09, r10 and the release run, a
+# tap with 12 sinks got a tree with 11, and one gate copy's clock pin was
+# left unconnected (its three flops unclocked; found by the sign-off's
+# structure, equivalence and gate-level simulation checks). A dropped sink
+# is connected to the net of its tap's tree whose driver stands nearest to
+# it, and the stage stops if any clock sink is left unconnected.
+proc tree_nets_below {net} {
+    set nets [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]] ||
+                [string match *dlclkp* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+set reconnected 0
+dict for {tap_net_name sinks} $tap_sinks {
+    foreach sink $sinks {
+        lassign $sink inst pin
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best NULL
+        set best_distance 0
+        foreach net [tree_nets_below [[block] findNet $tap_net_name]] {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [[$other getInst] getLocation] dx dy
+                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                    if {$best eq "NULL" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        $iterm connect $best
+        puts "CLOCK sink dropped by the tree builder: [$inst getName]/$pin, connected to [$best getName]"
+        incr reconnected
+    }
+}
+puts "CLOCK sinks dropped by the tree builder and connected again: $reconnected"
 
 # obj_clk's leaf buffers drive a few flops each over the object port's whole
 # width, which left their clock pins at 167 ps at the typical corner. They
@@ -842,6 +913,31 @@ foreach net [clock_nets] {
     }
 }
 puts "CLOCK trunk nets under clock_2cut: $trunk_nets"
+
+# Every clock pin of a register, latch, clock gate and SRAM is connected.
+set unconnected {}
+set clock_pins 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            incr clock_pins
+            if {[$iterm getNet] eq "NULL"} {
+                lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+if {[llength $unconnected]} {
+    flow_error "[llength $unconnected] clock pins unconnected: [join [lrange $unconnected 0 4] {, }]"
+}
+if {$clock_pins == 0} {
+    flow_error "no clock pin found to check"
+}
+puts "CLOCK clock pins checked: $clock_pins, unconnected: 0"
 
 report_stage_timing clock
 save_stage $build_dir/clock.odb
