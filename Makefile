@@ -344,13 +344,16 @@ clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl | tee $(FLOW_DIR)/reports/clock_report.rpt
 
 # The whole sign-off run and the project's own checks. Every one runs, and
-# the target fails if any of them fails. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# the target fails if any of them fails. The hand-off views are built first,
+# because the sign-off's rebuilt check compares them with views/ (in the
+# release run at d81ca9d they were built after it, and the check had no file).
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in handoff check-liberty check-liberty-bad check-lef check-lef-bad check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
+	for check in check-liberty check-liberty-bad check-lef check-lef-bad check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
