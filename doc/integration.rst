@@ -70,25 +70,29 @@ at ss_100C_1v60 (dogf Block Specification, section 8.1).
 
 The insertion delay and skew that the chip's tree must balance against are
 given in the table below, from the clock pin to the block's sinks. Run r08
-is the routed database that the views come from. Run r09 carries the new
-hand-built core_clk tree, and its figures come from the clock stage with
-placement-estimated parasitics, since that tree is not yet routed. On run
-r08 the routed tree measured 7% more than its clock stage estimate.
+is the routed database that the views come from. The release run at
+d81ca9d carries the scripted core_clk tree (trunk, spine, ribs and taps),
+routed; its netlist has a functional fault (section 11), so its views are
+not released, but its tree has the structure of the current flow. The
+worst insertion and the skew are the project's clock report at the slow
+corner; the means are the sign-off's mean clock arrival at the port
+registers, at each corner.
 
-=========  ============  ===================  ===============  ==========  ==================
-Clock      Corner        Insertion (ns)       Skew (ns)        Run         Parasitics
-=========  ============  ===================  ===============  ==========  ==================
-core_clk   ss_100C_1v60  4.682                0.924            r08         Routed
-core_clk   ss_100C_1v60  2.926                0.368            r09         Placement estimate
-core_clk   ff_n40C_1v95  1.116                0.164            r09         Placement estimate
-obj_clk    ss_100C_1v60  1.398                0.184            r08         Routed
-obj_clk    ss_100C_1v60  1.301                0.103            r09         Placement estimate
-=========  ============  ===================  ===============  ==========  ==================
+=========  ============  ===================  ===============  ============  ==========
+Clock      Corner        Insertion (ns)       Skew (ns)        Run           Parasitics
+=========  ============  ===================  ===============  ============  ==========
+core_clk   ss_100C_1v60  4.682                0.924            r08           Routed
+core_clk   ss_100C_1v60  3.731 (mean 3.083)   1.042            release run   Routed
+core_clk   tt_025C_1v80  mean 1.766                            release run   Routed
+core_clk   ff_n40C_1v95  mean 1.186                            release run   Routed
+obj_clk    ss_100C_1v60  1.398                0.184            r08           Routed
+obj_clk    ss_100C_1v60  1.313 (mean 1.215)   0.106            release run   Routed
+obj_clk    tt_025C_1v80  mean 0.659                            release run   Routed
+obj_clk    ff_n40C_1v95  mean 0.432                            release run   Routed
+=========  ============  ===================  ===============  ============  ==========
 
-No insertion figure has been measured at the typical corner. The Liberty
-model at tt_025C_1v80 times every port from the clock pins, so its arcs
-contain the tree at that corner and should be used for it. No fast-corner
-figure exists for obj_clk or for the routed tree of run r08.
+The Liberty models time every port from the clock pins, so their arcs
+contain the tree at each corner and should be used for it.
 
 4. Resets
 =========
@@ -241,23 +245,27 @@ Target                     Output
 11. Open Items
 ==============
 
-The last sign-off run on the r08 database ended with SIGNOFF OPEN, so the
-block is not signed off. The misses that matter to the chip are given in the
-table below, with their figures at run r08.
+The block is not signed off. The release run at d81ca9d ended with SIGNOFF
+FAIL, and the misses that matter to the chip are given in the table below,
+with their figures in that run.
 
 =========================  ================================================================
-Item                       State at run r08
+Item                       State in the release run
 =========================  ================================================================
-Setup                      -3.286 ns at ss_100C_1v60, 402 endpoints. Hold meets.
-core_clk tree              4.682 ns insertion and 0.924 ns skew, over the 3.0 ns and
+Function                   One clock gate copy of the moment queue has an unconnected
+                           clock pin (the tree builder dropped it), so three flops are
+                           unclocked and the final netlist fails the gate-level
+                           simulation. Fixed in the clock stage at 620e35f, not yet
+                           routed. No view of this run is released.
+Setup                      -0.548 ns at ss_100C_1v60, 124 endpoints
+meas_ready                 -0.413 ns against its 8.2 ns outside budget
+Hold                       -0.038 ns at ff_n40C_1v95, 9 endpoints
+core_clk tree              3.731 ns insertion and 1.042 ns skew, over the 3.0 ns and
                            0.6 ns targets
-Router markers             257, of which 50 are shorts
-DRC                        88 deck violations
-LVS                        23 shorts
-Antenna                    118 nets
-Slew                       1,914 pins over the limit at ss_100C_1v60, and clock pins over
-                           150 ps at tt_025C_1v80
-New core_clk tree          Built in run r09 and measured at the clock stage, not yet
-                           routed
+Router markers             708
+DRC                        260 deck violations
+LVS                        57 shorts
+Antenna                    124 nets
+Slew                       722 pins over the limit at ss_100C_1v60
 Views                      ``views/`` holds the LEF and Liberty models of run r08
 =========================  ================================================================

@@ -23,3 +23,9 @@ r09_clock_route,804c1d7,clock,-0.237,-0.237,0.050,,,,placement parasitics; scrip
 r09_clock_route,804c1d7,global_route,-1.533,-29.533,-0.172,0,,,repair first then 3500 diodes; -0.473 ns and +0.030 ns before the diodes
 r09_clock_route,804c1d7,route,,,,,532,,16 router iterations in 5480 s on 14 threads; 114 antenna nets
 r09_clock_route,804c1d7,final,-1.542,-15.082,-0.134,,,,extracted; no whole signoff run
+release-1.0,d81ca9d,clock,-0.237,-0.237,0.050,,,,clean checkout; one gate copy clock pin left unconnected by the tree builder
+release-1.0,d81ca9d,global_route,-0.663,-51.858,-0.001,0,,,12 threads; after repair and diodes
+release-1.0,d81ca9d,route,,,,,708,,16 router iterations in 8202 s on 12 threads; 124 antenna nets
+release-1.0,d81ca9d,final,-0.548,-20.769,-0.038,,260,600896,whole signoff FAIL (functional fault); insertion 3.731 ns skew 1.042 ns
+r10_clock_trunk,d89c39f,global_route,-0.646,-41.632,-0.049,0,,,3 threads from r08 placement
+r10_clock_trunk,d89c39f,route_clock,,,,,68,,trunk alone on met3-met4; 0 um below met3; 1294 of 1304 nets fixed; detailed route not finished
