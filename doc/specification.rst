@@ -487,7 +487,10 @@ Gate copies            sdlclkp_4                   Centre of their group        
 Gate copies and ungated sinks (registers, latches, SRAM clock pins) stand
 on separate taps. The tree builder starts each tap's tree with a root
 buffer at the centre of the tap's group, where the tap already stands, and
-that root is taken out. Every path passes the same stages, six inverters in
+that root is taken out. The tree builder can drop a sink (one of a tap's 12
+in the release run), so each tap's sinks are recorded before it runs, a
+dropped sink is connected to the net of its tap's tree whose driver stands
+nearest, and the stage stops if any clock pin is left unconnected. Every path passes the same stages, six inverters in
 all, so the edge is kept. A clkinv_16 charges a long wire about 1.5 times as
 fast as a clkbuf_16 (0.67 against 1.03 ns per pF at the slow corner), and the
 clkinv_4 ahead of it keeps the net before it at 10 fF a load.
