@@ -1,18 +1,19 @@
 # =============================================================================
 # route_clock.tcl : dogf clock trunk routed ahead of the signal nets
 # =============================================================================
-# The global router puts the clock nets above the leaf gates (trunk, spine,
-# ribs and taps, under the clock_2cut rule) on met3 and met4. The detailed
-# router follows the global route guides only in its first iteration; when
-# all nets are routed together it rips trunk nets up in the crowded spine and
-# reroutes them on met1 and met2 (20.7 mm of trunk wire in run r09), which
-# grew the tree's insertion from 2.93 ns to 3.72 ns. Here the trunk nets are
-# routed alone: every other signal net is held apart from its cell pins and
-# its global route guides, which are kept aside and restored after the
-# route. (Held as special nets instead, they stopped the router on their
-# guides, DRT-0218, and without guides it crashed writing their pins' access
-# points back.) The trunk wires are then marked FIXED, so that
-# the detailed route stage routes the other nets around them.
+# The clock nets above the leaf gates (trunk, spine, ribs and taps, under the
+# clock_2cut rule) must run on met3 and met4. In run r09 they had 20.7 mm of
+# wire on met1 and met2, which grew the tree's insertion from 2.93 ns to
+# 3.72 ns. The cause was the global route guides: the global router gave
+# trunk nets long met2 guides in spite of its clock layer range, and the
+# detailed router followed them even with the trunk routed alone (run r10).
+# Here the trunk nets are routed alone, globally with the layer range
+# narrowed to met3-met4 and then in detail. Every other signal net is held
+# apart from its cell pins and its global route guides, which are kept aside
+# and restored after the route. (Held as special nets instead, they stopped
+# the router on their guides, DRT-0218, and without guides it crashed
+# writing their pins' access points back.) The trunk wires are then marked
+# FIXED, so that the detailed route stage routes the other nets around them.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] wires.tcl]
@@ -74,10 +75,9 @@ foreach net $held {
 }
 puts "ROUTE guides kept aside $guide_count"
 
-# The global route stage's incremental reroutes, after its repairs and its
-# antenna diodes, left trunk nets with guides on met2 (up to 600 um in run
-# r10), outside the clock layers that its first route keeps to. The trunk
-# nets are routed globally again here, alone, on the clock layers.
+# The global route stage left trunk nets with guides on met2 (up to 600 um
+# in run r10), outside the clock layers. The trunk nets are routed globally
+# again here, alone, on the clock layers.
 foreach net $trunk {
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
