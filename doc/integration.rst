@@ -19,9 +19,9 @@ net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification.
 
-The block is not signed off. The views in ``views/`` come from the routed
-database of run r08, and the misses that matter to the chip are listed in
-section 11.
+The block is not signed off. The views in ``views/`` are release 1.0, built
+from the routed database of the release run at 8a1704a, and the misses that
+matter to the chip are listed in section 11.
 
 2. Ports
 ========
@@ -69,11 +69,8 @@ specification's targets for each tree are 3.0 ns insertion and 0.6 ns skew
 at ss_100C_1v60 (dogf Block Specification, section 8.1).
 
 The insertion delay and skew that the chip's tree must balance against are
-given in the table below, from the clock pin to the block's sinks. Run r08
-is the routed database that the views come from. The release run at
-d81ca9d carries the scripted core_clk tree (trunk, spine, ribs and taps),
-routed; its netlist has a functional fault (section 11), so its views are
-not released, but its tree has the structure of the current flow. The
+given in the table below, from the clock pin to the block's sinks, for the
+release run at 8a1704a, whose routed database the views come from. The
 worst insertion and the skew are the project's clock report at the slow
 corner; the means are the sign-off's mean clock arrival at the port
 registers, at each corner.
@@ -81,14 +78,12 @@ registers, at each corner.
 =========  ============  ===================  ===============  ============  ==========
 Clock      Corner        Insertion (ns)       Skew (ns)        Run           Parasitics
 =========  ============  ===================  ===============  ============  ==========
-core_clk   ss_100C_1v60  4.682                0.924            r08           Routed
-core_clk   ss_100C_1v60  3.731 (mean 3.083)   1.042            release run   Routed
-core_clk   tt_025C_1v80  mean 1.766                            release run   Routed
-core_clk   ff_n40C_1v95  mean 1.186                            release run   Routed
-obj_clk    ss_100C_1v60  1.398                0.184            r08           Routed
-obj_clk    ss_100C_1v60  1.313 (mean 1.215)   0.106            release run   Routed
-obj_clk    tt_025C_1v80  mean 0.659                            release run   Routed
-obj_clk    ff_n40C_1v95  mean 0.432                            release run   Routed
+core_clk   ss_100C_1v60  3.084 (mean 2.744)   0.497            release 1.0   Routed
+core_clk   tt_025C_1v80  mean 1.537                            release 1.0   Routed
+core_clk   ff_n40C_1v95  mean 1.025                            release 1.0   Routed
+obj_clk    ss_100C_1v60  1.337 (mean 1.243)   0.090            release 1.0   Routed
+obj_clk    tt_025C_1v80  mean 0.675                            release 1.0   Routed
+obj_clk    ff_n40C_1v95  mean 0.439                            release 1.0   Routed
 =========  ============  ===================  ===============  ============  ==========
 
 The Liberty models time every port from the clock pins, so their arcs
@@ -131,9 +126,10 @@ flop with no logic after it, placed within about 150 um of its pin, and a
 two-entry skid buffer inside the block takes the word that arrives while the
 registered ready falls. The handshake stays plain valid/ready.
 
-Because the core_clk insertion counts inside the 4.078 ns, meas_ready cannot
-meet its budget with the 4.682 ns tree of run r08. The 2.926 ns tree of run
-r09 leaves about 1.15 ns for the flop and its wire to the pin.
+Because the core_clk insertion counts inside the 4.078 ns, the tree to the
+meas_ready flop (2.837 ns at ss in release 1.0) leaves about 1.24 ns for the
+flop and its wire to the pin. In release 1.0 the flop stands 417 um from its
+pin's buffer and misses the budget by 0.263 ns (section 11).
 
 The scan ports are timed in shift mode by the shift mode's SDC, which is
 delivered with the views.
@@ -167,7 +163,8 @@ The supply pins vccd1 and vssd1 are horizontal met5 straps across the whole
 block, 56 of each, 3.2 um wide. The chip grid connects to them on met5, and
 met5 carries no signal.
 
-The static drop measured on run r08 is given in the table below. It was
+The static drop measured in the release run at 8a1704a is given in the
+table below (total power 134.2 mW at tt_025C_1v80). It was
 analysed with the block fed at its met5 pins, 4 mW per SRAM macro and the
 standard-cell activity of the workload run.
 
@@ -191,9 +188,9 @@ track falls every 3.68 um, at x = 0.46 + 3.68 m in the block's coordinates.
 The block must be placed with its origin on a multiple of 3.68 um from the
 chip's met4 track origin, so that its reserved tracks fall on the chip's.
 
-The block holds 629 reserved tracks. In the r08 abstract, 258 of them are
+The block holds 629 reserved tracks. In the release 1.0 abstract, 258 of them are
 open from the south edge to the north edge, each as a 0.90 um gap in the
-met4 obstruction. In the r08 layout 259 carry no block shape on the wire
+met4 obstruction. In the release 1.0 layout 259 carry no block shape on the wire
 itself. The extra one, at x = 70.38 um, has SRAM met4 within spacing of the
 wire and stays closed in the abstract. The measured map is given in the
 table below.
@@ -245,27 +242,21 @@ Target                     Output
 11. Open Items
 ==============
 
-The block is not signed off. The release run at d81ca9d ended with SIGNOFF
-FAIL, and the misses that matter to the chip are given in the table below,
+The block is not signed off. The release run at 8a1704a ended with SIGNOFF
+OPEN, and the misses that matter to the chip are given in the table below,
 with their figures in that run.
 
 =========================  ================================================================
-Item                       State in the release run
+Item                       State in release 1.0
 =========================  ================================================================
-Function                   One clock gate copy of the moment queue has an unconnected
-                           clock pin (the tree builder dropped it), so three flops are
-                           unclocked and the final netlist fails the gate-level
-                           simulation. Fixed in the clock stage at 620e35f, not yet
-                           routed. No view of this run is released.
-Setup                      -0.548 ns at ss_100C_1v60, 124 endpoints
-meas_ready                 -0.413 ns against its 8.2 ns outside budget
-Hold                       -0.038 ns at ff_n40C_1v95, 9 endpoints
-core_clk tree              3.731 ns insertion and 1.042 ns skew, over the 3.0 ns and
-                           0.6 ns targets
-Router markers             708
-DRC                        260 deck violations
-LVS                        57 shorts
-Antenna                    124 nets
-Slew                       722 pins over the limit at ss_100C_1v60
-Views                      ``views/`` holds the LEF and Liberty models of run r08
+Setup                      -0.194 ns at ss_100C_1v60 on 29 core endpoints
+meas_ready                 -0.263 ns against its 8.2 ns outside budget
+Hold                       met at every corner (+0.030 ns at ff_n40C_1v95)
+core_clk tree              3.084 ns insertion (target 3.0 ns), 0.497 ns skew
+Router markers             1,140 in the sign-off's routing check
+DRC                        397 deck violations
+LVS                        120 shorts, some to vccd1 or vssd1
+Antenna                    114 nets
+Slew                       476 pins over the limit at ss_100C_1v60
+Capacitance                11 pins over the limit at ss_100C_1v60
 =========================  ================================================================

@@ -116,7 +116,7 @@ again.
 
 r10's clock stage (the same placement and script as r09) left one gate
 copy's clock pin unconnected; the release run found it
-(runs/release-1.0.rst, section 3). The clock stage fixed in commit 620e35f
+(runs/r11_release_candidate.rst, section 3). The clock stage fixed in commit 620e35f
 was run on this placement and connected it again.
 
 6. Not Run

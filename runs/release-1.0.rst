@@ -1,43 +1,44 @@
    =========================================================================
-   release-1.0.rst : release run of the dogf block at d81ca9d
+   release-1.0.rst : release run of the dogf block at 8a1704a
    =========================================================================
 
 ##############################################
-Release 1.0 Run: Clean Checkout at d81ca9d
+Release 1.0 Run: Clean Checkout at 8a1704a
 ##############################################
 
 1. Run
 ======
 
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` was started on a fresh
-clone of commit d81ca9d with an empty ``build/`` folder, on 2026-12-23 at
-15:33 UTC. It built every stage from synthesis to GDS, ran the whole
-``signoff`` run, and then the project's own checks. It ended after
-13,449 s (3 h 44 min) with ``SIGN-OFF FAILED: signoff check-scan-final
-check-manufacturing clock-report``. The stage times were:
+clone of commit 8a1704a with an empty ``build/`` folder, on 2026-12-23 at
+20:45 UTC. It built every stage from synthesis to GDS and the hand-off
+views, ran the whole ``signoff`` run, and then the project's own checks. It
+ended after 213 min (12,780 s) with ``SIGN-OFF FAILED: check-manufacturing
+clock-report``. Stage times:
 
 ==============  ==========
 Stage           Time (s)
 ==============  ==========
 floorplan       5
-pdn             12
-global_place    1,085
-stitch          3
-place           323
-clock           203
-global_route    793
-route           8,202
-final           107
-gds             19
+pdn             14
+global_place    1,002
+stitch          4
+place           347
+clock           184
+global_route    726
+route_clock     323
+route           7,732
+final           82
+gds             11
 ==============  ==========
 
-The detailed route shared the machine with other runs for part of its
-time (about 7 of its 12 threads were busy on average), so its time is not
-a measure of the stage.
+The route shared the machine with a 3-thread global-route trial for about
+its first 30 minutes, and with a 4-thread ECO trial from 23:38 (section 6).
 
-**Verdict: SIGNOFF FAIL.** The block is not signed off, and this run does
-not release it for integration: its final netlist is functionally wrong
-(section 3). The committed views in ``views/`` stay those of run r08.
+**Verdict: SIGNOFF OPEN.** The block is not signed off. The run's final
+netlist passes the final gate-level simulation, equivalence, structure,
+crossings and the scan shift through all eight chains, so its views are
+released as release 1.0 with the open items below.
 
 2. Sign-off Figures
 ===================
@@ -46,98 +47,58 @@ The ``signoff`` run printed this last line.
 
 ::
 
-   SIGNOFF FAIL dogf (not signed off): 14 passed; failed: gatesim, equiv, rtl,
-   structure, crossings, power, ir, clocks, constrained; open: routing, antenna,
-   drc, lvs, slack, electrical, rebuilt; not applicable: frozen, levels, faults,
+   SIGNOFF OPEN dogf (not signed off): 23 passed; open: routing, antenna, drc,
+   lvs, slack, electrical, rebuilt; not applicable: frozen, levels, faults,
    record
 
-Its figures are recorded in ``runs/signoff.csv``. They are set beside the
-last whole run on r08 (the figures the README gave before this run) in the
-table below.
+Its figures are recorded in ``runs/signoff.csv``. The table sets them beside
+the release candidate run r11 at d81ca9d (runs/r11_release_candidate.rst).
 
-============================  ===============  ===============
-Figure                        r08              Release run
-============================  ===============  ===============
-Setup slack, ss               -3.286 ns        -0.548 ns (124 endpoints, 20.4 ns TNS)
-meas_ready output setup, ss   not measured     -0.413 ns
-Hold slack, worst corner      +0.021 ns        -0.038 ns at ff (9 endpoints)
-Cell area                     564,295 um2      600,896 um2
-Wire length                   3.47 m           3.68 m
-Router markers                257              708 (689 in the routing check)
-Deck violations (DRC)         88               260 (m1.2 first, 207)
-LVS shorts                    23               57
-Antenna nets                  118              124
-Slew over limit, ss           1,914 pins       722 pins (worst 3.60 ns)
-Clock pin slew, tt            205 ps           143 ps (limit 150 ps)
-Port register skew, ss        not measured     0.423 ns core_clk, 0.066 ns obj_clk
-Power, IR drop                123.5 mW; 0.06%  not measured (workload fails)
-============================  ===============  ===============
+============================  =====================  =====================
+Figure                        r11 (d81ca9d)          Release 1.0 (8a1704a)
+============================  =====================  =====================
+Setup slack, ss               -0.548 ns (124 ep.)    -0.263 ns (meas_ready)
+Core setup, ss                -0.548 ns              -0.194 ns, 29 of 17,996
+                                                     endpoints, 2.269 ns in all
+meas_ready output, ss         -0.413 ns              -0.263 ns
+Hold slack, worst corner      -0.038 ns at ff        +0.030 ns
+Cell area                     600,896 um2            599,414 um2
+Wire length                   3.68 m                 3.65 m
+Power, tt_025C_1v80           not measured           134.2 mW
+Static IR drop                not measured           0.056% vccd1, 0.059% vssd1
+Router markers (check)        689                    1,140
+Deck violations (DRC)         260                    397
+LVS shorts                    57                     120
+Antenna nets                  124                    114
+Slew over 0.75 ns, ss         722 pins               476 pins (worst 3.94 ns)
+Capacitance over limit, ss    15 pins                11 pins (worst 500 fF)
+Clock pin slew, tt            143 ps                 141.9 ps (limit 150 ps)
+Port register skew, ss        0.423 ns core_clk      0.103 ns core_clk,
+                                                     0.056 ns obj_clk
+Gate-level simulation         12 of 12 final fail    24 of 24 items pass
+============================  =====================  =====================
 
-The sign-off's clocks check passed every item, clock pin slew and port skew
-included. It failed only because the pending row ``dogf:clocks`` no longer
-named a failure, so that row is removed.
+The worst core setup path runs from the labeler's ``node_label[26]`` to
+``pair_label[0][20]``; the worst of all is meas_ready against its pin
+budget (clock insertion to its register 2.837 ns at ss). The slew misses
+sit on nets loaded with antenna diodes (worst ``ANTENNA_294/DIODE`` and
+``_49473_/A1``, 3.94 ns); the capacitance misses on placement-stage
+buffers (``place20646/X`` 500 fF); at ff two moment table read outputs
+(``dout1[19]`` 77 fF, ``dout1[10]`` 64 fF) exceed the SRAM's 27.56 fF pin
+limit.
 
-3. The Functional Fault
-=======================
+3. Rebuilt Views
+================
 
-The structure, crossings, constrained and equivalence checks all name one
-gate copy and its three flops:
-
-::
-
-   fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven":
-        u_moment.u_queue.g_slot[0].g_entry[0].u_entry_gate.u_cell_copy_4.CLK
-   fail clocks: 3 of 7616 registers' clocks and edges differ from the synthesised netlist:
-        u_moment.u_queue.g_slot[0].g_entry[0].value[38], ...value[39], ...value[41]
-
-The clock pin of that moment-queue gate copy is unconnected, so its three
-flops are never clocked. The gate-level simulation of the final netlist
-fails in 12 of its 12 final-netlist runs (for example ``workload seed 1:
-list of frame 1 word 1: expected 000101a0b8048000, seen
-000101a138048000``). Power and IR drop could not be measured, because both
-need the workload's activity on the final netlist. The project's scan shift
-check fails chain 3 (``scan_out[3] never shows its pattern within 960
-shifts``), which was not traced further; an unclocked flop in that chain
-would give this result. The RTL comparison also reports 164 registers'
-next states and 519 SRAM inputs as different; those differences were not
-traced in this session, and the synthesised netlist's comparison differs
-only in the three clocks.
-
-The cause was found by tracing the pin through the clock stage on run r08's
-placement (a copy of the stage script with a probe after each step):
-
-::
-
-   TRACE before cts: clkbuf_tap_209_net
-   TRACE after cts: NULL
-   [INFO CTS-0010]  Clock net "clkbuf_tap_209_net" has 12 sinks.
-   [INFO CTS-0098] Clock net "clkbuf_tap_209_net"
-   [INFO CTS-0099]  Sinks 11
-
-The tree builder was given 12 sinks on that tap and built a tree for 11,
-leaving the twelfth unconnected. Runs r09 and r10 have the same unconnected
-pin (their clock stages ran on the same placement); r09 had no whole
-sign-off run, so it was not seen there.
-
-The fix (commit 620e35f) records each tap's sinks before the tree builder
-runs, connects a dropped sink to the net of its tap's tree whose driver
-stands nearest to it, and stops the stage if any clock pin of a register,
-latch, clock gate or SRAM is left unconnected. On r08's placement the
-stage then printed:
-
-::
-
-   CLOCK sink dropped by the tree builder: u_moment.u_queue.g_slot\[0\].g_entry\[0\].u_entry_gate.u_cell_copy_4/CLK, connected to clknet_1_0__leaf_clkbuf_tap_209_net
-   CLOCK sinks dropped by the tree builder and connected again: 1
-   CLOCK clock pins checked: 9626, unconnected: 0
-   TIMING clock setup_wns_ns -0.237 setup_tns_ns -0.237 hold_wns_ns 0.050
-
-With the reconnection taken out of a copy of the script, the same stage
-stopped with ``FLOW ERROR: 1 clock pins unconnected:
-u_moment.u_queue.g_slot\[0\].g_entry\[0\].u_entry_gate.u_cell_copy_4/CLK``,
-so the guard is seen to fail on the unrepaired tree. The fix has been run
-only through the clock stage; no routed database or whole sign-off run has
-it yet.
+The rebuilt check compared the committed views (run r08's) with this run's
+and found 920 to 924 entries different in each Liberty file (for example
+the core_clk pin capacitance, 0.0096 against 0.0451 pF); the LEF was
+equal. The four views of this run (``views/dogf.lef`` and the Liberty
+files at ss, tt and ff) were then copied into ``views/`` of the same
+checkout, and ``signoff run signoff/dogf.toml --only rebuilt`` passed all
+four views; its one failing item was the pending row ``dogf:rebuilt``,
+which no longer names a failure and is removed. Those views are the ones
+committed with this record.
 
 4. The Project's Own Checks
 ===========================
@@ -147,16 +108,17 @@ Check                   Result   Figure
 ======================  =======  ================================================
 Liberty, three corners  PASS     largest difference 4.9 ps (obj_data[0], ss)
 Liberty, bad input      PASS     the check failed on its bad input, as it must
-LEF                     PASS     220 ports, 258 of 629 reserved tracks open
+LEF                     PASS     220 ports, 0 differ; 258 met4 openings
 LEF, bad input          PASS     the check failed on its bad input, as it must
-Scan shift (final)      FAIL     chain 3 length 0; the other seven 952
+Scan shift (final)      PASS     8 chains of 952 flops, 1,940 shifts
 Reset (four-state)      PASS     693 core cycles checked
-Manufacturability       FAIL     24.6 mm of clock trunk wire below met3;
-                                 319 signal wire shapes in reserved tracks;
-                                 padding held on 9,342 cells
+Manufacturability       FAIL     199.9 um of clock trunk wire below met3 (95
+                                 shapes); 321 signal wire shapes in reserved
+                                 tracks; padding held on 9,342 cells; 259 of
+                                 629 reserved tracks free edge to edge
 Manufacturability, bad  PASS     the check failed on its bad input, as it must
-Clock report            FAIL     core_clk 3.731 ns insertion, 1.042 ns skew;
-                                 obj_clk 1.313 ns, 0.106 ns
+Clock report            FAIL     core_clk 3.084 ns insertion (limit 3.0),
+                                 0.497 ns skew; obj_clk 1.337 ns, 0.090 ns
 ======================  =======  ================================================
 
 The clock report's port register latencies at the slow corner (ns) were:
@@ -164,32 +126,56 @@ The clock report's port register latencies at the slow corner (ns) were:
 ::
 
    port         clock     registers     gates       min      mean       max
-   meas_data    core_clk        256         0     3.015     3.070     3.113
-   meas_valid   core_clk          4        32     2.617     2.695     3.062
-   meas_ready   core_clk          1         0     2.937     2.937     2.937
-   obj_data     obj_clk          64         0     1.290     1.303     1.313
-   obj_valid    obj_clk           1         0     1.281     1.281     1.281
-   obj_ready    obj_clk          11         8     0.888     1.085     1.281
+   meas_data    core_clk        256         0     2.821     2.877     2.931
+   meas_valid   core_clk          4        32     2.425     2.513     2.958
+   meas_ready   core_clk          1         0     2.837     2.837     2.837
+   obj_data     obj_clk          64         0     1.317     1.327     1.337
+   obj_valid    obj_clk           1         0     1.324     1.324     1.324
+   obj_ready    obj_clk          11         8     0.914     1.117     1.324
 
-5. What Failed or Went Unchecked
-================================
+The sign-off's clocks check gave the mean arrival at the port registers as
+2.744, 1.537 and 1.025 ns (core_clk) and 1.243, 0.675 and 0.439 ns
+(obj_clk) at ss, tt and ff.
 
-* The rebuilt check had no file to compare: the target built the hand-off
-  views after the ``signoff`` run. The Makefile now builds them first
-  (commit 6698c05). The views the run built were checked by the
-  Liberty and LEF checks above but are not committed, because they come
-  from a functionally wrong netlist.
-* Power and IR drop were not measured (section 3).
-* The detailed route left 708 markers after its 16 iterations; the
-  closing ECO stage is not part of the flow, so nothing repaired them.
-* Setup misses by 0.548 ns at ss, worst from the ingest's read pointer to
-  a frame gate copy's enable (design review finding 5), and meas_ready
-  misses its pin budget by 0.413 ns. Hold misses by 0.038 ns at ff, after
-  the antenna diodes, which no repair follows.
-* The routed core_clk tree misses insertion (3.731 ns) and skew (1.042 ns);
-  the trunk has 24.6 mm of wire on met1 and met2. The route_clock stage
-  that keeps the trunk on met3 and met4 (runs/r10_clock_trunk.rst) came
-  after this commit.
+5. What Changed Against r11, and What Is Still Open
+===================================================
+
+* The clock stage connected the one sink that the tree builder dropped
+  (``CLOCK sinks dropped by the tree builder and connected again: 1``,
+  9,626 clock pins checked, 0 unconnected). Gate-level simulation,
+  equivalence, structure, crossings, RTL comparison and scan now pass.
+* The route_clock stage fixed 1,293 of the 1,304 trunk nets on met3 and
+  met4 and left 11 to the detailed router; trunk wire below met3 fell from
+  24.6 mm to 199.9 um, all on those 11 nets. core_clk insertion fell from
+  3.731 to 3.084 ns and skew from 1.042 to 0.497 ns; the setup slack
+  improved from -0.548 to -0.263 ns, and meas_ready from -0.413 to -0.263 ns.
+* The detailed route ended with more markers (1,200 against 708). Of the
+  routing check's 1,140, 668 lie in one 200 x 400 um box of the spine
+  beside the moment table (x 1200 to 1400, y 1000 to 1400 um). A count on
+  the routed database found placed cells (fill, decap and taps left out)
+  covering 59% of a 140 x 100 um box inside it (x 1270 to 1410, y 1190 to
+  1290 um), among them 229
+  placement-stage buffers and the labeler's and moment unit's logic; 93
+  markers lie against the fixed trunk nets, and 54 involve vccd1 or vssd1.
+  The cause of the rise against r11 was not settled in this run.
+* Setup, slew and capacitance misses and the antenna nets are what the
+  closing ECO stage repairs; that stage is not part of this commit's flow.
+
+6. Trials Beside the Run
+========================
+
+Both trials started from this run's databases, with snapshots of the flow
+scripts in their own build folders.
+
+* Antenna repair with jumpers. The global route stage was run again from
+  this run's clock database on 3 threads, with ``-diode_only`` taken off
+  ``repair_antennas``. It inserted 3,136 diodes and 707 jumpers, against
+  3,847 diodes in the run, and left 3 antenna nets at global route against
+  11; timing after repair was -0.708 ns setup and -0.216 ns hold (the run:
+  -0.655 and -0.253 ns on 12 threads). It was not taken further than
+  global route, so its effect on the router's markers is not known.
+* Closing ECO. The ECO stage was started on this run's routed database on
+  4 threads; it had not ended when this record was written.
 
 .. image:: release-1.0_final.png
    :width: 60%

@@ -23,9 +23,14 @@ r09_clock_route,804c1d7,clock,-0.237,-0.237,0.050,,,,placement parasitics; scrip
 r09_clock_route,804c1d7,global_route,-1.533,-29.533,-0.172,0,,,repair first then 3500 diodes; -0.473 ns and +0.030 ns before the diodes
 r09_clock_route,804c1d7,route,,,,,532,,16 router iterations in 5480 s on 14 threads; 114 antenna nets
 r09_clock_route,804c1d7,final,-1.542,-15.082,-0.134,,,,extracted; no whole signoff run
-release-1.0,d81ca9d,clock,-0.237,-0.237,0.050,,,,clean checkout; one gate copy clock pin left unconnected by the tree builder
-release-1.0,d81ca9d,global_route,-0.663,-51.858,-0.001,0,,,12 threads; after repair and diodes
-release-1.0,d81ca9d,route,,,,,708,,16 router iterations in 8202 s on 12 threads; 124 antenna nets
-release-1.0,d81ca9d,final,-0.548,-20.769,-0.038,,260,600896,whole signoff FAIL (functional fault); insertion 3.731 ns skew 1.042 ns
+r11_release_candidate,d81ca9d,clock,-0.237,-0.237,0.050,,,,clean checkout; one gate copy clock pin left unconnected by the tree builder
+r11_release_candidate,d81ca9d,global_route,-0.663,-51.858,-0.001,0,,,12 threads; after repair and diodes
+r11_release_candidate,d81ca9d,route,,,,,708,,16 router iterations in 8202 s on 12 threads; 124 antenna nets
+r11_release_candidate,d81ca9d,final,-0.548,-20.769,-0.038,,260,600896,whole signoff FAIL (functional fault); insertion 3.731 ns skew 1.042 ns
 r10_clock_trunk,d89c39f,global_route,-0.646,-41.632,-0.049,0,,,3 threads from r08 placement
 r10_clock_trunk,d89c39f,route_clock,,,,,68,,trunk alone on met3-met4; 0 um below met3; 1294 of 1304 nets fixed; detailed route not finished
+release-1.0,8a1704a,clock,-0.237,-0.237,0.050,,,,clean checkout; 1 dropped sink connected again; 9626 clock pins connected
+release-1.0,8a1704a,global_route,-0.655,-9.777,-0.253,0,,,12 threads; after repair and diodes (3847 diodes)
+release-1.0,8a1704a,route_clock,,,,,,,1293 of 1304 trunk nets fixed on met3-met4; 11 left routed in markers
+release-1.0,8a1704a,route,,,,,1200,,16 router iterations in 7732 s on 12 threads; 114 antenna nets
+release-1.0,8a1704a,final,-0.263,-2.532,0.030,,397,599414,whole signoff OPEN (23 passed); insertion 3.084 ns skew 0.497 ns
