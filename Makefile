@@ -192,9 +192,9 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc)
 # The closing ECO repairs timing and design rules on routed parasitics. The
 # route stage's parasitics are extracted in a session of their own, because
 # extraction rewrites the wires of the database in its session. The stage is
-# not yet part of the chain: the detailed router crashes while it writes its
-# routes back (dbWireEncoder::newPath), so the final stage still reads the
-# route stage's database.
+# not yet part of the chain, so the final stage still reads the route stage's
+# database: on the release run's routed database its detailed router left
+# more markers than the route stage had (runs/r12_eco.rst).
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
 	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
 

@@ -174,8 +174,7 @@ scripts in their own build folders.
   11; timing after repair was -0.708 ns setup and -0.216 ns hold (the run:
   -0.655 and -0.253 ns on 12 threads). It was not taken further than
   global route, so its effect on the router's markers is not known.
-* Closing ECO. The ECO stage was started on this run's routed database on
-  4 threads; it had not ended when this record was written.
+* Closing ECO on this run's routed database: runs/r12_eco.rst.
 
 .. image:: release-1.0_final.png
    :width: 60%

@@ -34,3 +34,4 @@ release-1.0,8a1704a,global_route,-0.655,-9.777,-0.253,0,,,12 threads; after repa
 release-1.0,8a1704a,route_clock,,,,,,,1293 of 1304 trunk nets fixed on met3-met4; 11 left routed in markers
 release-1.0,8a1704a,route,,,,,1200,,16 router iterations in 7732 s on 12 threads; 114 antenna nets
 release-1.0,8a1704a,final,-0.263,-2.532,0.030,,397,599414,whole signoff OPEN (23 passed); insertion 3.084 ns skew 0.497 ns
+r12_eco,8a1704a,eco,-0.065,,0.081,,1836,,estimated repair figures; router markers after 10 iterations (route stage 1200); 138 antenna nets; diode round stopped with DPL-0033 (padding)

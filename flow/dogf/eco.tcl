@@ -109,12 +109,13 @@ proc open_incremental_route {before} {
     est::set_parasitics_src placement
 }
 
-# Cells that stand unchanged since the snapshot are locked around
-# legalisation, so that only new and resized cells move.
+# Cells that stand unchanged since the snapshot (same master, same place)
+# are locked around legalisation, so that only new, resized and moved cells
+# move.
 proc cell_masters {} {
     set masters {}
     foreach inst [[block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     return $masters
 }
@@ -127,7 +128,8 @@ proc legalise_changed_cells {masters} {
             continue
         }
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $masters $name] &&
+            [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         } else {
@@ -141,6 +143,43 @@ proc legalise_changed_cells {masters} {
     }
     check_placement -verbose
     return $moved
+}
+
+# The cells placed by a change can take the access points of a pin on an
+# unchanged cell beside them, whose net keeps its old wire. The router then
+# stops with DRT-1231 and names that pin (run on r09's routed database, pin
+# _29737_/S0). The wires of every signal net on the named pin's cell are
+# destroyed, so that the router builds them again with new access, and the
+# route is started again, at most five times. Any other error stops the stage.
+proc detailed_route_again_on_access {drc_report} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set log ""
+        set route [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]
+        if {![catch {tee -variable log $route} message]} {
+            return
+        }
+        if {$message ne "DRT-1231" ||
+            ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+            error "detailed route stopped: $message"
+        }
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "detailed route stopped at pin $inst_name/$pin_name of no cell in the database"
+        }
+        set destroyed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "ECO route attempt $attempt stopped at pin $inst_name/$pin_name (DRT-1231): wires of $destroyed nets destroyed"
+        if {$destroyed == 0} {
+            error "detailed route stopped at pin $inst_name/$pin_name, whose cell has no routed net to take away"
+        }
+    }
+    error "detailed route stopped with DRT-1231 five times"
 }
 
 remove_fillers
@@ -179,10 +218,7 @@ for {set round 1} {1} {incr round} {
 
     # The router also works on the markers left by the route stage, so it
     # is capped like that stage.
-    detailed_route \
-        -output_drc           [file rootname $eco_result].drc.rpt \
-        -droute_end_iter      10 \
-        -verbose 1
+    detailed_route_again_on_access [file rootname $eco_result].drc.rpt
     set antenna_nets [check_antennas]
     puts "ECO round $round antenna_nets $antenna_nets"
     report_step detailed_route_$round

@@ -44,6 +44,53 @@ puts "ECO chain buffers removed: [llength $chain_buffers]"
 if {[llength $chain_buffers]} {
     remove_buffers {*}$chain_buffers
 }
+
+#------------------------------------------------------------------------------
+# Output ports
+#------------------------------------------------------------------------------
+# The placement stage puts each output port's buffer at its pin. Where the
+# port's register stands far inside, because its other loads are there, the
+# register drives the whole wire to the pin: in the release run at d81ca9d the
+# meas_ready register stood 417 um from its buffer, and its clock to output
+# took 1.227 ns at 0.103 pF. A failing port's buffer is moved beside its
+# driver, so that the buffer drives the wire; the legaliser then finds it a
+# free site there.
+set port_buffer_distance 50.0
+set dbu [[block] getDbUnitsPerMicron]
+set moved_port_buffers {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set buffer_pins [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $buffer_pins] != 1} {
+        continue
+    }
+    set buffer [[lindex $buffer_pins 0] getInst]
+    set master [get_lib_cells -of_objects [get_cells [$buffer getName]]]
+    if {![get_property $master is_buffer]} {
+        continue
+    }
+    set input_net [[lindex [lmap iterm [$buffer getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set driver_pins [lmap iterm [$input_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $driver_pins] != 1} {
+        continue
+    }
+    set driver [[lindex $driver_pins 0] getInst]
+    set buffer_output [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]
+    set slack [get_property $buffer_output slack_max]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / double($dbu)}]
+    if {$slack < 0 && $distance > $port_buffer_distance} {
+        $buffer setLocation $driver_x $driver_y
+        lappend moved_port_buffers [format "%s (%s, %.0f um, slack %.3f ns)" [$buffer getName] [$bterm getName] $distance $slack]
+    }
+}
+puts "ECO port buffers moved beside their drivers: [llength $moved_port_buffers] $moved_port_buffers"
+
 open_incremental_route $before
 
 #------------------------------------------------------------------------------

@@ -54,7 +54,8 @@ SRAM is an estimate.
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% | release, 8a1704a |
 
-The run records are runs/release-1.0.rst, runs/r11_release_candidate.rst,
+The run records are runs/release-1.0.rst, runs/r12_eco.rst,
+runs/r11_release_candidate.rst,
 runs/r10_clock_trunk.rst, runs/r09_clock_route.rst,
 runs/r09_placement_trials.rst and runs/r08_gate_copies.rst.
 
@@ -88,8 +89,9 @@ Open (all listed in `signoff/pending`):
 - Setup -0.194 ns on 29 core endpoints (labeler node_label to pair_label)
   and meas_ready -0.263 ns against its pin budget; 476 slew and 11
   capacitance misses at ss, mostly on nets loaded with antenna diodes. The
-  closing ECO on the routed database, which repairs them, is not part of
-  the release flow.
+  closing ECO on the routed database repairs them (estimated -0.065 ns
+  setup, hold met), but its router left more markers than the route stage
+  (runs/r12_eco.rst), so it is not part of the flow's chain.
 - Routing: 1,140 router markers, 397 deck violations, 120 LVS shorts and 114
   antenna nets. 668 of the markers lie in one 200 x 400 um box of the
   spine beside the moment table.
