@@ -98,7 +98,12 @@ files at ss, tt and ff) were then copied into ``views/`` of the same
 checkout, and ``signoff run signoff/dogf.toml --only rebuilt`` passed all
 four views; its one failing item was the pending row ``dogf:rebuilt``,
 which no longer names a failure and is removed. Those views are the ones
-committed with this record.
+committed with this record, in commit 9560e58 (release 1.0); at that
+commit ``signoff run signoff/dogf.toml --only rebuilt`` printed ``PASS
+rebuilt 4 of 4 items passed``. The slack, electrical, antenna, routing and
+clocks checks were run again at 9560e58 on the same database to try the
+new pending rows: each failing item falls under its row, and no row is
+left without a failure.
 
 4. The Project's Own Checks
 ===========================

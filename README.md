@@ -12,9 +12,11 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Release 1.0** is the clean-checkout `make signoff` run at commit 8a1704a
-(runs/release-1.0.rst). Its LEF and Liberty views are committed in `views/`
-with that run's record; the sign-off's rebuilt check passes on them. **The
+**Release 1.0** is commit 9560e58 (tag `release-1.0`): the LEF and Liberty
+views in `views/` built by the clean-checkout `make signoff` run at commit
+8a1704a (runs/release-1.0.rst). 9560e58 differs from 8a1704a only in those
+views, run records, documentation and `signoff/pending`, and the sign-off's
+rebuilt check passes on it. **The
 block is not signed off**: the run ended in SIGNOFF OPEN, with 23 checks
 passed and routing, antenna, DRC, LVS, slack, electrical and (until its
 views were committed) rebuilt open, and the project's manufacturability check
