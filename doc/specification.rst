@@ -540,7 +540,10 @@ fast corner). The margin to 3.0 ns is small: on run r08 the routed tree
 measured 7% more than the clock stage's estimate, which would take this
 tree to about 3.1 ns. Insertion is therefore watched on the routed
 database, and the flops that register each SRAM's addresses sit on the
-spine side of the macro.
+spine side of the macro. In release 1.0 (the clean-checkout run at
+8a1704a), with the trunk held on met3 and met4 by the route_clock stage,
+the routed tree measured 3.084 ns insertion and 0.497 ns skew at the slow
+corner, 5% above the clock stage's figure and 0.084 ns over the target.
 
 Every register group of eight bits or more that shares an enable is gated by
 ``dogf_clock_gate``. It wraps sky130_fd_sc_hd__sdlclkp_2 with SCE driven by
