@@ -80,10 +80,14 @@ Gate-level simulation         12 of 12 final fail    24 of 24 items pass
 
 The worst core setup path runs from the labeler's ``node_label[26]`` to
 ``pair_label[0][20]``; the worst of all is meas_ready against its pin
-budget (clock insertion to its register 2.837 ns at ss). The slew misses
-sit on nets loaded with antenna diodes (worst ``ANTENNA_294/DIODE`` and
-``_49473_/A1``, 3.94 ns); the capacitance misses on placement-stage
-buffers (``place20646/X`` 500 fF); at ff two moment table read outputs
+budget (clock insertion to its register 2.837 ns at ss). The worst slew
+(3.94 ns at ``_49473_/A1`` and ``ANTENNA_294/DIODE``) and the worst
+capacitance (``place20646/X``, 500 fF) are on one net, net20646: a
+placement-stage buf_2 drives four loads and one diode, all within a
+210 um span of the spine (positions read from the final database), so the
+routed wire is likely far longer than the span; its length was not
+measured. The global route stage inserted 3,847 diodes; in the final
+database 1,474 nets carry diodes, 101 of them ten or more. At ff two moment table read outputs
 (``dout1[19]`` 77 fF, ``dout1[10]`` 64 fF) exceed the SRAM's 27.56 fF pin
 limit.
 

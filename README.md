@@ -90,7 +90,8 @@ Open (all listed in `signoff/pending`):
 
 - Setup -0.194 ns on 29 core endpoints (labeler node_label to pair_label)
   and meas_ready -0.263 ns against its pin budget; 476 slew and 11
-  capacitance misses at ss, mostly on nets loaded with antenna diodes. The
+  capacitance misses at ss (worst on a placement-stage buf_2 driving
+  500 fF within a 210 um span). The
   closing ECO on the routed database repairs them (estimated -0.065 ns
   setup, hold met), but its router left more markers than the route stage
   (runs/r12_eco.rst), so it is not part of the flow's chain.
