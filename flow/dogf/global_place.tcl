@@ -11,7 +11,14 @@ check_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
 
-global_placement -timing_driven -density $place_density
+set place_options [list -timing_driven -density $place_density]
+if {$place_routability} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 report_stage_timing global_place
 save_stage $build_dir/global_place.odb

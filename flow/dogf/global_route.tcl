@@ -30,10 +30,7 @@ proc report_routed_timing {stage} {
 #------------------------------------------------------------------------------
 # Global route
 #------------------------------------------------------------------------------
-# Lower layers lose the most capacity to pin access, so they are derated more.
-# Adjustments of 0.50, 0.40, 0.20 and 0.10 still overflowed after 50 extra
-# iterations of the router.
-set layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.05}
+# The layer adjustments are the block's (setup.tcl).
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

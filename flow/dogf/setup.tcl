@@ -91,6 +91,18 @@ set padded_masters {
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__fa_*
     sky130_fd_sc_hd__fah* sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__conb_1
 }
-set place_density  0.60
+# The cells fill about 12% of the free core (the placer's minimum feasible
+# density). At a target density of 0.60 the release run at 8a1704a packed the
+# labeler's wide fan-outs at the middle of the spine, where the detailed
+# router left 668 of its markers. The target is lowered, and the placer's
+# routability mode spreads the cells of congested bins further.
+set place_density     0.30
+set place_routability 1
 set signal_layers  met1-met4
 set clock_layers   met3-met4
+
+# Lower layers lose the most capacity to pin access, so they are derated more.
+# Adjustments of 0.50, 0.40, 0.20 and 0.10 still overflowed after 50 extra
+# iterations of the router. The routability mode of global placement reads
+# the same adjustments.
+set layer_adjustments {met1 0.30 met2 0.20 met3 0.10 met4 0.05}
