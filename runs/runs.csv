@@ -35,7 +35,7 @@ release-1.0,8a1704a,route_clock,,,,,,,1293 of 1304 trunk nets fixed on met3-met4
 release-1.0,8a1704a,route,,,,,1200,,16 router iterations in 7732 s on 12 threads; 114 antenna nets
 release-1.0,8a1704a,final,-0.263,-2.532,0.030,,397,599414,whole signoff OPEN (23 passed); insertion 3.084 ns skew 0.497 ns
 r12_eco,8a1704a,eco,-0.065,,0.081,,1836,,estimated repair figures; router markers after 10 iterations (route stage 1200); 138 antenna nets; diode round stopped with DPL-0033 (padding)
-r13_trial_A,7a21483,global_route,-3.446,-130.040,-0.004,0,,,density 0.40 with routability mode; 5 threads; worst is a scan lockup path; labeler -1.15 ns; 103 bins of 50 um over 0.5
-r13_trial_B,7a21483,global_route,-3.898,-72.121,0.008,0,,,density 0.40 timing-driven only; 5 threads; worst is a scan lockup path; labeler -0.88 ns; 165 bins over 0.5
-r13_trial_C,7a21483,global_route,-0.495,-36.037,0.034,0,,,density 0.30 with routability mode (landed); 5 threads; 49 bins over 0.5
-r13_trial_D,7a21483,global_route,-0.536,-4.681,0.032,0,,,density 0.50 timing-driven only; 4 threads; 269 bins over 0.5
+r13_trial_A,9db90d8+,global_route,-3.446,-130.040,-0.004,0,,,density 0.40 with routability mode; 5 threads; worst is a scan lockup path; labeler -1.15 ns; 103 bins of 50 um over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
+r13_trial_B,9db90d8+,global_route,-3.898,-72.121,0.008,0,,,density 0.40 timing-driven only; 5 threads; worst is a scan lockup path; labeler -0.88 ns; 165 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
+r13_trial_C,9db90d8+,global_route,-0.495,-36.037,0.034,0,,,density 0.30 with routability mode (landed); 5 threads; 49 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
+r13_trial_D,9db90d8+,global_route,-0.536,-4.681,0.032,0,,,density 0.50 timing-driven only; 4 threads; 269 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
