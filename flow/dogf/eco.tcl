@@ -240,12 +240,19 @@ for {set round 1} {1} {incr round} {
     }
     apply_padding
     set_placement_padding -masters $diode_master -left 1 -right 1
-    repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+    # One iteration, as the repair asks when it reads detailed routes
+    # (GRT-0121 in run r12); the rounds repeat it.
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "ECO round $round cells new: [legalise_changed_cells $masters]"
+    # The padding on diodes is only for the repair's own placement. The
+    # route stage's diodes stand without it, so the legalisation and its
+    # check take the block's padding alone (run r12 stopped on 3,898
+    # padding misses, 1,013 of them diodes, with the diodes' padding in
+    # force).
     set_placement_padding -masters $diode_master -left 0 -right 0
+    puts "ECO round $round cells new: [legalise_changed_cells $masters]"
     global_connect
     open_incremental_route $before
     puts "ECO round $round nets rerouted: [destroy_changed_wires $before]"
