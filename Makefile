@@ -196,7 +196,7 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc)
 # database: on the release run's routed database its detailed router left
 # more markers than the route stage had (runs/r12_eco.rst).
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
-	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl $(FLOW_DIR)/route.odb constraints/func.sdc)
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/wires.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(LOG_DIR)
@@ -204,7 +204,8 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	PARASITICS_DB=$(FLOW_DIR)/route.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_parasitics.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/eco_parasitics.log; exit 1; }; \
 	extracted=$$(date +%s); \
-	ECO_START=$(FLOW_DIR)/route.odb ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@ \
+	ECO_START=$(FLOW_DIR)/route.odb ECO_MARKERS=$(FLOW_DIR)/reports/route_drc.rpt \
+	  ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@ \
 	  $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 

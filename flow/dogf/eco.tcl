@@ -182,6 +182,46 @@ proc detailed_route_again_on_access {drc_report} {
     error "detailed route stopped with DRT-1231 five times"
 }
 
+#------------------------------------------------------------------------------
+# Trunk nets in the start's markers
+#------------------------------------------------------------------------------
+# The route_clock stage fixes the clock trunk's wires, so the detailed router
+# routes the signal nets around them. Where a signal net's pin access meets a
+# trunk net's own pin access, the route stage ends with a marker that it
+# cannot clear (42 markers, each between a trunk net and a signal net on
+# met1, in the route of run r14). The trunk nets that the start's marker
+# report names are set ROUTED again, so that the router can mend them too.
+source [file join [file dirname [info script]] wires.tcl]
+set eco_markers $::env(ECO_MARKERS)
+if {![file exists $eco_markers]} {
+    flow_error "no marker report $eco_markers for the ECO's start"
+}
+set trunk_rule [[block] findNonDefaultRule clock_2cut]
+set marker_nets {}
+set report [open $eco_markers]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                dict set marker_nets $name 1
+            }
+        }
+    }
+}
+close $report
+set released 0
+foreach name [dict keys $marker_nets] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        flow_error "the marker report names net $name, which is not in the database"
+    }
+    if {[$net getNonDefaultRule] eq $trunk_rule && [wire_type $net] eq "FIXED"} {
+        set_wire_type $net ROUTED
+        incr released
+    }
+}
+puts "ECO trunk nets in markers set ROUTED: $released"
+
 remove_fillers
 set before  [signal_net_pins]
 set masters [cell_masters]
