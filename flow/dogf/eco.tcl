@@ -201,7 +201,9 @@ set marker_nets {}
 set report [open $eco_markers]
 foreach line [split [read $report] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
+        # Split on blanks, not as a Tcl list, which would drop the escapes
+        # of names such as g_lane\[5\].u_lane.level_new\[7\].
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.*)$} $source -> name]} {
                 dict set marker_nets $name 1
             }

@@ -91,6 +91,53 @@ foreach bterm [[block] getBTerms] {
 }
 puts "ECO port buffers moved beside their drivers: [llength $moved_port_buffers] $moved_port_buffers"
 
+# The place stage moves an output port's register beside the port's buffer
+# together with the buffers between them, which then only add delay: in run
+# r14 the meas_ready register drove two buf_6 in a row at the pin ahead of
+# the port's own buffer, and the port was the worst path after repair
+# (-0.324 ns estimated). Where a failing port's buffer is reached from its
+# register through buffers that drive nothing else, those buffers are
+# removed. remove_buffers is never called with an empty list.
+set port_chain_buffers {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set buffer_pins [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $buffer_pins] != 1} {
+        continue
+    }
+    set port_buffer [[lindex $buffer_pins 0] getInst]
+    set output_pin [get_pins -of_objects [get_cells [$port_buffer getName]] -filter "direction == output"]
+    if {[get_property $output_pin slack_max] >= 0} {
+        continue
+    }
+    set chain {}
+    set inst $port_buffer
+    while {1} {
+        set input_net [[lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        set pins [$input_net getITerms]
+        set drivers [lmap iterm $pins {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1 || [llength $pins] != 2 || [llength [$input_net getBTerms]]} {
+            break
+        }
+        set driver [[lindex $drivers 0] getInst]
+        if {![get_property [get_lib_cells -of_objects [get_cells [$driver getName]]] is_buffer]} {
+            break
+        }
+        lappend chain [$driver getName]
+        set inst $driver
+    }
+    lappend port_chain_buffers {*}$chain
+}
+puts "ECO buffers removed between failing output ports and their registers: [llength $port_chain_buffers] $port_chain_buffers"
+if {[llength $port_chain_buffers]} {
+    remove_buffers {*}$port_chain_buffers
+}
+
 open_incremental_route $before
 
 #------------------------------------------------------------------------------
