@@ -138,6 +138,43 @@ if {[llength $port_chain_buffers]} {
     remove_buffers {*}$port_chain_buffers
 }
 
+#------------------------------------------------------------------------------
+# Clock leaves with a far register
+#------------------------------------------------------------------------------
+# The place stage moves a port register to its pin, and the tree builder may
+# still hang it on a leaf far away: in run r14 the obj_valid register stood
+# 525 um from its leaf buffer, whose eight clock pins all had 183 ps of slew
+# at tt (limit 150 ps). A register farther than clock_sink_distance from its
+# leaf buffer gets a clock buffer of its own beside it, so that the long wire
+# drives one buffer input instead of the leaf's clock pins.
+set clock_sink_distance 300.0
+set clock_sink_buffers {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+        continue
+    }
+    lassign [[[lindex $drivers 0] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [$inst getLocation] sink_x sink_y
+        set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
+        if {$distance > $clock_sink_distance} {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            insert_buffer -net [$net getName] -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+                -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]]
+            lappend clock_sink_buffers [format "%s (%.0f um)" $pin $distance]
+        }
+    }
+}
+puts "ECO clock buffers beside far registers: [llength $clock_sink_buffers] $clock_sink_buffers"
+
 open_incremental_route $before
 
 #------------------------------------------------------------------------------
