@@ -148,7 +148,8 @@ if {[llength $port_chain_buffers]} {
 # leaf buffer gets a clock buffer of its own beside it, so that the long wire
 # drives one buffer input instead of the leaf's clock pins.
 set clock_sink_distance 300.0
-set clock_sink_buffers {}
+set clock_sink_master   [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set clock_sink_buffers  {}
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -166,10 +167,19 @@ foreach net [[block] getNets] {
         lassign [$inst getLocation] sink_x sink_y
         set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
         if {$distance > $clock_sink_distance} {
-            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-            insert_buffer -net [$net getName] -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
-                -location [list [expr {double($sink_x) / $dbu}] [expr {double($sink_y) / $dbu}]]
-            lappend clock_sink_buffers [format "%s (%.0f um)" $pin $distance]
+            # Built in the database: insert_buffer with one load pin stopped
+            # the session with a segmentation fault (run r14's route).
+            set index [llength $clock_sink_buffers]
+            set buffer [odb::dbInst_create [block] $clock_sink_master eco_clkbuf_$index]
+            set sink_net [odb::dbNet_create [block] eco_clknet_$index]
+            $sink_net setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $sink_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $sink_net
+            $buffer setLocation $sink_x $sink_y
+            $buffer setPlacementStatus PLACED
+            lappend clock_sink_buffers [format "%s/%s (%.0f um)" [$inst getName] [[$iterm getMTerm] getName] $distance]
         }
     }
 }
