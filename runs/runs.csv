@@ -39,3 +39,5 @@ r13_trial_A,9db90d8+,global_route,-3.446,-130.040,-0.004,0,,,density 0.40 with r
 r13_trial_B,9db90d8+,global_route,-3.898,-72.121,0.008,0,,,density 0.40 timing-driven only; 5 threads; worst is a scan lockup path; labeler -0.88 ns; 165 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
 r13_trial_C,9db90d8+,global_route,-0.495,-36.037,0.034,0,,,density 0.30 with routability mode (landed); 5 threads; 49 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
 r13_trial_D,9db90d8+,global_route,-0.536,-4.681,0.032,0,,,density 0.50 timing-driven only; 4 threads; 269 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
+r14_spread_route,7a21483,route,,,,,42,,12 threads; route 1424 s (release 7732 s); 42 markers all between fixed trunk nets and signal nets on met1; 152 antenna nets
+r14_spread_route,7a21483,final,-0.463,-15.243,0.049,,25,658230,signoff FAIL (clocks; rebuilt against release 1.0 views); open routing 37 antenna 152 drc 25 lvs 14 slack electrical; clock report pass 2.947 ns / 0.454 ns
