@@ -189,12 +189,10 @@ $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
 $(eval $(call flow_stage,route_clock,$(FLOW_DIR)/global_route.odb flow/dogf/wires.tcl))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc))
-# The closing ECO repairs timing and design rules on routed parasitics. The
-# route stage's parasitics are extracted in a session of their own, because
-# extraction rewrites the wires of the database in its session. The stage is
-# not yet part of the chain, so the final stage still reads the route stage's
-# database: on the release run's routed database its detailed router left
-# more markers than the route stage had (runs/r12_eco.rst).
+# The closing ECO repairs timing, design rules and antennas on routed
+# parasitics, and the final stage reads its database. The route stage's
+# parasitics are extracted in a session of their own, because extraction
+# rewrites the wires of the database in its session.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
 	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/wires.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
@@ -209,7 +207,7 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb flow/dogf/routed.tcl constraints/func.sdc))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/dogf/routed.tcl constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.
 $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_picture.tcl

@@ -288,6 +288,22 @@ for {set round 1} {1} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # Diodes on the clock trunk would take its fixed wires away: in run r15's
+    # first trial the round's router left the 25 trunk nets that had got a
+    # diode without any wire. New diodes on trunk nets are taken out again,
+    # and the trunk keeps the diodes of the global route stage.
+    set trunk_diodes 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $diode_master || [dict exists $masters [$inst getName]]} {
+            continue
+        }
+        set diode_net [[$inst findITerm DIODE] getNet]
+        if {$diode_net ne "NULL" && [$diode_net getNonDefaultRule] eq $trunk_rule} {
+            odb::dbInst_destroy $inst
+            incr trunk_diodes
+        }
+    }
+    puts "ECO round $round diodes on trunk nets taken out: $trunk_diodes"
     # The padding on diodes is only for the repair's own placement. The
     # route stage's diodes stand without it, so the legalisation and its
     # check take the block's padding alone (run r12 stopped on 3,898

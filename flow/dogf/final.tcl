@@ -5,15 +5,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 
-open_stage $build_dir/route.odb
+open_stage $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
 #------------------------------------------------------------------------------
 # Fill
 #------------------------------------------------------------------------------
-# Decap and fill cells stand in every gap since the route stage, which places
-# them ahead of detailed routing. A second filler placement would overlap
+# Decap and fill cells stand in every gap since the route and ECO stages,
+# which place them ahead of detailed routing. A second filler placement would overlap
 # them, so this stage only checks the placement.
 apply_padding
 check_placement -verbose
