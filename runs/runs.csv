@@ -41,3 +41,5 @@ r13_trial_C,9db90d8+,global_route,-0.495,-36.037,0.034,0,,,density 0.30 with rou
 r13_trial_D,9db90d8+,global_route,-0.536,-4.681,0.032,0,,,density 0.50 timing-driven only; 4 threads; 269 bins over 0.5; scripts of 7a21483 with the first port register move (meas_ready not moved)
 r14_spread_route,7a21483,route,,,,,42,,12 threads; route 1424 s (release 7732 s); 42 markers all between fixed trunk nets and signal nets on met1; 152 antenna nets
 r14_spread_route,7a21483,final,-0.463,-15.243,0.049,,25,658230,signoff FAIL (clocks; rebuilt against release 1.0 views); open routing 37 antenna 152 drc 25 lvs 14 slack electrical; clock report pass 2.947 ns / 0.454 ns
+r15_eco_E,3eb9215+,eco,,,,,0,,6 threads; ECO on r14's route; trunk nets in markers set ROUTED (31); 2 rounds; 0 router markers; 0 antenna nets
+r15_eco_E,3eb9215+,final,-0.344,-7.529,-0.024,,1,661800,signoff FAIL (antenna pending row stale, parasitics and routing/lvs: 25 trunk nets without wires, clocks 181 ps, rebuilt); DRC 1 npc.2; 0 shorts
