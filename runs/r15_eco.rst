@@ -127,3 +127,81 @@ on a database whose 25 trunk nets have no wire.
   found; H keeps the trunk out of the diode rounds instead.
 * E kept the clock pin slew miss of run r14 (181 ps) and meas_ready
   (-0.322 ns); G's changes are aimed at those two.
+
+5. Trial H: the ECO in the Chain
+================================
+
+H ran the ECO stage of c1bf5f4 (2,191 s on 9 threads, 52 s of it the
+extraction) and then ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+in the same worktree; runs/signoff.csv is this run's. Its log::
+
+   ECO buffers removed between failing output ports and their registers: 2 place14993 place28865
+   ECO clock buffers beside far registers: 1 {u_objout.obj_valid$_DFFE_PN0P_/CLK (525 um)}
+   ECO cells new or resized: 330
+   ECO nets rerouted: 965
+   ECO round 1 antenna_nets 158          (detailed route 376 s, 0 markers left)
+   ECO round 1 diodes on trunk nets taken out: 84
+   ECO round 2 antenna_nets 1            (detailed route 658 s, 0 markers left)
+   ECO round 2 diodes on trunk nets taken out: 48
+   ECO round 3 antenna_nets 1            (detailed route 884 s, 1 marker left)
+
+The final stage printed ``TIMING final setup_wns_ns -0.308 setup_tns_ns
+-6.960 hold_wns_ns -0.025`` and ``DRV final slew_pins 33 capacitance_pins
+0 fanout_pins 5``. The sign-off::
+
+   SIGNOFF FAIL dogf (not signed off): 20 passed; failed: parasitics, clocks,
+   rebuilt; open: routing, antenna, drc, lvs, slack, electrical; not
+   applicable: lock, frozen, levels, faults, record
+
+============================  =====================  =====================
+Figure                        r15 E                  r15 H
+============================  =====================  =====================
+Routing check                 25 opens               25 opens (the same
+                                                     trunk nets), no marker
+DRC                           1 (npc.2)              1 (npc.2, same place)
+LVS                           25 opens               25 opens, no short
+Antenna nets                  0                      1 (clkbuf_rib_17_net,
+                                                     ratio 3333 on met3)
+Parasitics                    25 nets                25 nets
+Setup, ss                     -0.344 ns (75 ep.)     -0.308 ns (78 ep.,
+                                                     6.96 ns in all)
+meas_ready                    -0.322 ns              meets
+Hold, ff                      -0.024 ns (2 ep.)      -0.025 ns (2 ep.)
+Slew over 0.75 ns, ss         44 pins                33 pins (0.848 ns at
+                                                     place21886/A)
+Clock pin slew, tt            181.34 ps (obj_valid)  180.31 ps on 7 pins of
+                                                     another obj_clk leaf
+                                                     (read_gray[0])
+Cell area                     661,800 um2            661,479 um2
+Power, tt                     138.24 mW              138.22 mW
+============================  =====================  =====================
+
+* Taking the new diodes off the trunk nets did not keep their wires: the
+  same 25 trunk nets came out in pieces (clkbuf_rib_36_net in 11 pieces).
+  The diode repair itself takes the wires of the nets that it repairs
+  away, and the round's router did not build these again.
+* Trial I (8 threads, on r14's route) detached the trunk's wires from their
+  nets while the diode repair ran, to attach them again after it; a bare
+  session on r14's route had shown the wire of clkbuf_rib_12_net back with
+  its 480 ops after a detach and attach. After its first round the stage
+  stopped with ``FLOW ERROR: trunk net core_clk got a new wire during the
+  diode repair``: the port net core_clk, which carries the trunk's rule,
+  had a wire again after the repair. The change was not kept, and the flow
+  stays as H ran it.
+* meas_ready meets its budget once the two buffers at the pin are gone.
+* The project's own checks on H: Liberty (three corners), LEF, scan shift
+  (8 x 952) and reset pass. The manufacturability check fails (25 of 1,847
+  trunk nets without whole wires; 325 signal wire shapes in reserved tracks;
+  padding held on all 9,342 cells; 259 of 629 reserved tracks free). The
+  clock report fails on core_clk skew, 0.685 ns (insertion 2.952 ns), read
+  with the 25 trunk nets open; obj_clk 1.897 ns and 0.465 ns, the ECO's
+  clock buffer at obj_valid included.
+* The npc.2 violation (an and2_0 abutting a decap_12) is left for the
+  placement's padding list, which reruns every stage.
+* The obj_valid leaf's slew is mended; the next worst obj_clk leaf (seven
+  FIFO read-pointer registers, up to 200 um from the stock tree's leaf
+  buffer) is at 180 ps. The obj_clk tree below its root is the stock tree
+  builder's.
+
+.. image:: r15_final.png
+   :width: 50%

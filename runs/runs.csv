@@ -43,3 +43,6 @@ r14_spread_route,7a21483,route,,,,,42,,12 threads; route 1424 s (release 7732 s)
 r14_spread_route,7a21483,final,-0.463,-15.243,0.049,,25,658230,signoff FAIL (clocks; rebuilt against release 1.0 views); open routing 37 antenna 152 drc 25 lvs 14 slack electrical; clock report pass 2.947 ns / 0.454 ns
 r15_eco_E,3eb9215+,eco,,,,,0,,6 threads; ECO on r14's route; trunk nets in markers set ROUTED (31); 2 rounds; 0 router markers; 0 antenna nets
 r15_eco_E,3eb9215+,final,-0.344,-7.529,-0.024,,1,661800,signoff FAIL (antenna pending row stale, parasitics and routing/lvs: 25 trunk nets without wires, clocks 181 ps, rebuilt); DRC 1 npc.2; 0 shorts
+r15_eco_H,c1bf5f4,eco,,,,,0,,9 threads; 2191 s; 3 rounds; new diodes on trunk nets taken out (84 and 48); 25 trunk nets left in pieces
+r15_eco_H,c1bf5f4,final,-0.308,-6.960,-0.025,,1,661479,signoff FAIL (parasitics, clocks 180.31 ps, rebuilt); open routing (25 opens) antenna 1 drc 1 lvs 25 opens slack electrical 33 pins; meas_ready meets; runs/signoff.csv
+r15_eco_I,1e92e20 (not kept),eco,,,,,,,8 threads; trunk wires detached during the diode repair; stopped after round 1: trunk net core_clk got a new wire

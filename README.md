@@ -30,9 +30,10 @@ Runs behind the figures:
 - **release**: clean-checkout `make signoff` at 8a1704a (runs/release-1.0.rst).
 - **r14**: the spread placement to route and `make signoff` at 7a21483, the
   final stage reading the route (runs/r14_spread_route.rst).
-- **r15 E**: the ECO stage on r14's route (scripts of 3eb9215 with the
-  escape fix of 0974676), then `make signoff` with the final stage reading
-  the ECO's database (runs/r15_eco.rst).
+- **r15 H**: the ECO stage of c1bf5f4 on r14's route, then `make signoff
+  THREADS=12 SIGNOFF_ARGS=--record` at c1bf5f4, whose final stage reads the
+  ECO's database (runs/r15_eco.rst; an earlier ECO trial, r15 E, in the same
+  record). runs/signoff.csv holds this run's figures.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -40,26 +41,26 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.344 ns on 75 endpoints (labeler node_label to pair_label); r14 -0.463 ns; release -0.194 ns | r15 E |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | -0.024 ns at ff on 2 endpoints (object FIFO scan data); r14 +0.049 ns | r15 E |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | meas_ready -0.322 ns; inputs and obj_* meet | r15 E |
-| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 E (bench) |
-| Object list latency | <= 2,400 core_clk cycles | 976 | r15 E (bench) |
-| Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 E |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.308 ns on 78 of 18,550 endpoints (labeler to pair_label); r14 -0.463 ns; release -0.194 ns | r15 H, c1bf5f4 |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | -0.025 ns at ff on 2 endpoints (object FIFO scan data); r14 +0.049 ns | r15 H, c1bf5f4 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet, meas_ready included (r14: -0.324 ns) | r15 H, c1bf5f4 |
+| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
+| Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
+| Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.947 ns, 0.454 ns routed (clock report) | r14, 7a21483 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.574 ns, 0.148 ns routed | r14, 7a21483 |
-| Clock pin slew at tt | 150 ps | 181.34 ps at the 8 clock pins of obj_valid's leaf | r15 E |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r15 E |
-| Power | recorded | 138.2 mW at tt_025C_1v80 | r15 E |
-| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r15 E |
-| Clock trunk below met3 | none | r14: 194.92 um in 61 shapes; r15 E: 25 trunk nets without wires (section 4 of runs/r15_eco.rst) | r14, r15 E |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r15 E |
-| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r15 E |
-| Routing | clean | 25 open trunk nets, no marker, no short (release: 1,140 markers; r14: 37) | r15 E |
-| DRC | clean | 1 (npc.2 between an and2_0 and a decap_12; release: 397, r14: 25) | r15 E |
-| LVS | clean | the 25 open trunk nets, no short (release: 120 shorts; r14: 14) | r15 E |
-| Antennas | none | 0 nets (r14: 152; release: 114) | r15 E |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.947 ns, 0.454 ns routed (clock report, trunk whole); r15 H: 2.952 ns, 0.685 ns with 25 trunk nets open | r14, 7a21483; r15 H |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.897 ns, 0.465 ns routed (the ECO's clock buffer at obj_valid; r14: 1.574 ns, 0.148 ns) | r15 H, c1bf5f4 |
+| Clock pin slew at tt | 150 ps | 180.31 ps on 7 pins of one obj_clk leaf (u_objout.u_fifo.read_gray[0]); r14: 183.29 ps on obj_valid's leaf, which the ECO mended | r15 H, c1bf5f4 |
+| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r15 H |
+| Power | recorded | 138.2 mW at tt_025C_1v80 | r15 H |
+| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r15 H, c1bf5f4 |
+| Clock trunk below met3 | none | r14: 194.92 um in 61 shapes; r15 H: 25 of 1,847 trunk nets without whole wires (runs/r15_eco.rst) | r14, r15 H |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r15 H, c1bf5f4 |
+| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r15 H, c1bf5f4 |
+| Routing | clean | 25 open trunk nets, no marker, no short (release: 1,140 markers; r14: 37) | r15 H, c1bf5f4 |
+| DRC | clean | 1 (npc.2 between an and2_0 and a decap_12; release: 397, r14: 25) | r15 H, c1bf5f4 |
+| LVS | clean | the 25 open trunk nets, no short (release: 120 shorts; r14: 14) | r15 H, c1bf5f4 |
+| Antennas | none | 1 net, a trunk net (r15 E: 0; r14: 152; release: 114) | r15 H, c1bf5f4 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
@@ -79,13 +80,15 @@ Closed:
 - The placement no longer packs the labeler: at a target density of 0.30
   with the routability mode the detailed route took 24 minutes and left 42
   markers (release: 2 h 9 min, 1,200), all between fixed trunk nets and
-  signal nets (run r14). The closing ECO stage, now in the chain, cleared
-  them and repaired antennas to zero nets (run r15 E).
+  signal nets (run r14). The closing ECO stage, now in the chain, clears
+  every marker and short (runs r15 E and H).
+- meas_ready meets its pin budget (r15 H): its register stands at the pin
+  and the buffers between were removed by the ECO.
 - core_clk insertion 2.947 ns within its 3.0 ns target (r14).
 - The hand-off flow (`make handoff`) builds GDS, a LEF with the 258 free
   reserved tracks open, Liberty at ss, tt and ff each in its own session,
   SPEF per corner, netlists and SDC. The Liberty and LEF checks pass on
-  r14's and r15 E's databases and fail on their bad inputs.
+  r14's and r15 H's databases and fail on their bad inputs.
 - The four-state reset check passes (693 core cycles), the scan shift passes
   through all eight chains of the final netlist, and the floorplan, reset,
   scan shift, manufacturability, Liberty, LEF and pin order checks each fail
@@ -93,23 +96,22 @@ Closed:
 
 Open (all listed in `signoff/pending`):
 
-- The ECO trial E left the 25 trunk nets that its diode round touched
-  without wires. The ECO stage now takes diodes off trunk nets again
-  (c1bf5f4); that version was still running when these figures were
-  written (runs/r15_eco.rst).
-- Setup: the labeler's node_label to pair_label paths (-0.344 ns) and
-  meas_ready (-0.322 ns). The ECO stage now removes the two buffers that
-  the place stage's move left between the meas_ready register and its port
-  buffer (estimated -0.197 ns worst after repair in trial G, labeler).
-- Hold: 2 object FIFO scan-data endpoints at ff (-0.024 ns).
-- Slew: 44 pins over 0.75 ns at ss, the worst on SRAM data inputs
-  (0.848 ns); clock pin slew 181 ps on obj_valid's leaf, which the ECO
-  stage now gives a clock buffer of its own.
+- 25 clock trunk nets open after the ECO (routing, LVS, parasitics,
+  manufacturability and the core_clk skew of the clock report): the ECO's
+  diode repair takes the wires of the trunk nets that it repairs, and the
+  round's router does not build them again. Taking the new diodes off
+  again (H) did not keep the wires; holding the wires apart from the
+  repair stopped on the core_clk port net (trial I, runs/r15_eco.rst).
+- Setup -0.308 ns on 78 labeler endpoints (node_label and carry_valid to
+  pair_label), from the spread placement's longer wires.
+- Hold -0.025 ns at ff on 2 object FIFO scan-data endpoints.
+- Slew: 33 pins over 0.75 ns at ss (worst 0.848 ns); clock pin slew
+  180.31 ps on one obj_clk leaf of the stock tree (limit 150 ps).
+- Antennas: one trunk net (clkbuf_rib_17_net).
 - DRC: one npc.2 between an and2_0 and a decap_12.
-- Clock trunk: 194.92 um below met3 in r14, on the trunk nets that
-  route_clock leaves routed; reserved tracks: the SRAM pin stubs lie in
-  reserved tracks that cross an SRAM, which the SRAM's own met4 already
-  occupies.
+- Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
+  SRAM, which the SRAM's own met4 already occupies.
+- The views in `views/` are release 1.0's (rebuilt check).
 - Placement by data flow: unit regions and held bank cells missed setup by
   10 to 18 ns at the clock stage (runs/r09_placement_trials.rst); the flow
   keeps timing-driven placement, now at a density of 0.30.
