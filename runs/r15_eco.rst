@@ -32,7 +32,9 @@ E was then taken through ``make signoff THREADS=6 SIGNOFF_ARGS=--record``
 with the final stage reading its database (the change of c1bf5f4 applied
 to its worktree); H through ``make signoff THREADS=12
 SIGNOFF_ARGS=--record``. F was stopped in its third round and G in its
-second, once E's sign-off had shown the fault that H mends.
+second, once E's sign-off had shown the open trunk nets; H was meant to
+mend them and did not (section 5). Trial I (1e92e20, 8 threads, not kept)
+tried another way and stopped after its first round (section 5).
 
 2. Tool Lines
 =============
