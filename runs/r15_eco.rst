@@ -200,6 +200,16 @@ Power, tt                     138.24 mW              138.22 mW
   clock buffer at obj_valid included.
 * The npc.2 violation (an and2_0 abutting a decap_12) is left for the
   placement's padding list, which reruns every stage.
+
+6. Pending List
+===============
+
+``signoff/pending`` was rewritten from H's failures. On H's database,
+``signoff run --only rebuilt,parasitics,antenna,slack,electrical,clocks,routing``
+with that list gave OPEN for each of the seven checks (every failing item
+under its row, no row without a failure). The drc, lvs, clock_report and
+manufacturing rows were written from H's sign-off output and were not run
+again with the new list.
 * The obj_valid leaf's slew is mended; the next worst obj_clk leaf (seven
   FIFO read-pointer registers, up to 200 um from the stock tree's leaf
   buffer) is at 180 ps. The obj_clk tree below its root is the stock tree
