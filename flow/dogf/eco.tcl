@@ -7,9 +7,22 @@ source [file join [file dirname [info script]] routed.tcl]
 
 # An ECO names its database and its change script; both are given on the
 # command line, so that the frozen design's own scripts stay as they are.
+#
+# The stage runs as a chain of sessions, each started by the Makefile with
+# ECO_ROUND set. Round 0 makes the change and saves the database with its
+# incremental global route. Each later round opens the last round's database,
+# routes it in detail and checks the antenna rule; it then either saves the
+# result, or repairs with diodes and saves the database for the next round.
+# The detailed router keeps its own copy of the design from its first call in
+# a session (it read the design once in run r15 H's three rounds), and a
+# second call there did not route the trunk nets whose wires the diode repair
+# had taken away: 25 of them stayed without a wire, while a fresh session's
+# router on H's database routed all 25. So every detailed route has a session
+# of its own.
 set eco_start  $::env(ECO_START)
 set eco_change $::env(ECO_CHANGE)
 set eco_result $::env(ECO_RESULT)
+set eco_round  $::env(ECO_ROUND)
 set eco_clock  [clock seconds]
 
 proc report_step {step} {
@@ -18,23 +31,6 @@ proc report_step {step} {
     puts "ECO time $step [expr {$now - $eco_clock}] s"
     set eco_clock $now
 }
-
-open_stage $eco_start
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use sky130_fd_sc_hd__probec_*
-
-#------------------------------------------------------------------------------
-# Parasitics of the routed start
-#------------------------------------------------------------------------------
-# The start's parasitics are extracted in a session of their own (ECO_START
-# with .CORNER.spef for .odb), because extraction rewrites the routed wires
-# of the session that runs it, and the router then stops on them (DRT-1010).
-read_corner_parasitics [file rootname $eco_start]
-report_routed_figures eco_start $build_dir/reports/eco_start.timing.rpt
-puts "ECO start antenna_nets [check_antennas]"
-report_step parasitics
 
 #------------------------------------------------------------------------------
 # Snapshot
@@ -183,68 +179,10 @@ proc detailed_route_again_on_access {drc_report} {
 }
 
 #------------------------------------------------------------------------------
-# Trunk nets in the start's markers
-#------------------------------------------------------------------------------
-# The route_clock stage fixes the clock trunk's wires, so the detailed router
-# routes the signal nets around them. Where a signal net's pin access meets a
-# trunk net's own pin access, the route stage ends with a marker that it
-# cannot clear (42 markers, each between a trunk net and a signal net on
-# met1, in the route of run r14). The trunk nets that the start's marker
-# report names are set ROUTED again, so that the router can mend them too.
-source [file join [file dirname [info script]] wires.tcl]
-set eco_markers $::env(ECO_MARKERS)
-if {![file exists $eco_markers]} {
-    flow_error "no marker report $eco_markers for the ECO's start"
-}
-set trunk_rule [[block] findNonDefaultRule clock_2cut]
-set marker_nets {}
-set report [open $eco_markers]
-foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        # Split on blanks, not as a Tcl list, which would drop the escapes
-        # of names such as g_lane\[5\].u_lane.level_new\[7\].
-        foreach source [regexp -all -inline {\S+} $sources] {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                dict set marker_nets $name 1
-            }
-        }
-    }
-}
-close $report
-set released 0
-foreach name [dict keys $marker_nets] {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-        flow_error "the marker report names net $name, which is not in the database"
-    }
-    if {[$net getNonDefaultRule] eq $trunk_rule && [wire_type $net] eq "FIXED"} {
-        set_wire_type $net ROUTED
-        incr released
-    }
-}
-puts "ECO trunk nets in markers set ROUTED: $released"
-
-remove_fillers
-set before  [signal_net_pins]
-set masters [cell_masters]
-
-#------------------------------------------------------------------------------
-# Change
-#------------------------------------------------------------------------------
-source $eco_change
-report_step change
-
-puts "ECO cells new or resized: [legalise_changed_cells $masters]"
-global_connect
-puts "ECO nets rerouted: [destroy_changed_wires $before]"
-global_route -end_incremental -allow_congestion
-report_step global_route
-
-#------------------------------------------------------------------------------
 # Routing and antennas
 #------------------------------------------------------------------------------
 # Rerouted long nets can break the antenna rule again, so diode repair and
-# routing alternate for up to three rounds. The diodes are padded like the
+# routing alternate for up to three rounds, each in a session of its own. The diodes are padded like the
 # scan flops while they are legalised, because the legaliser does not keep
 # the padding of the locked cells beside them.
 set fill_masters {
@@ -254,71 +192,218 @@ set fill_masters {
 }
 set diode_master sky130_fd_sc_hd__diode_2
 
-for {set round 1} {1} {incr round} {
-    filler_placement $fill_masters
-    global_connect
-
-    # The router also works on the markers left by the route stage, so it
-    # is capped like that stage.
-    detailed_route_again_on_access [file rootname $eco_result].drc.rpt
-    set antenna_nets [check_antennas]
-    puts "ECO round $round antenna_nets $antenna_nets"
-    report_step detailed_route_$round
-    if {$antenna_nets == 0 || $round == 3} {
-        break
+# The nitride poly cut (npc) of an and2_0 steps back 0.16 um from its left
+# edge, and a decap_12 abutting there closes that step into a notch under the
+# deck's 0.27 um spacing (npc.2, one violation in run r15 H at and2_0
+# _37658_). The kit's other decaps don't: every cell of the library was put
+# beside each decap in both row orientations and the npc checked for spacing
+# with KLayout (runs/r16_trunk_npc.rst). A decap_12 filler at an and2_0's
+# left edge is therefore changed for a decap_8 and a decap_4 in its place.
+set npc_filler_swaps {
+    sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__decap_12 {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_4}
+}
+proc swap_npc_fillers {swaps} {
+    set fillers {}
+    foreach inst [[block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            set box [$inst getBBox]
+            dict set fillers [list [$box yMin] [$box xMax]] $inst
+        }
     }
+    set swapped 0
+    foreach inst [[block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach {cell filler parts} $swaps {
+            if {$master ne $cell} {
+                continue
+            }
+            set box [$inst getBBox]
+            set key [list [$box yMin] [$box xMin]]
+            if {![dict exists $fillers $key]} {
+                continue
+            }
+            set old [dict get $fillers $key]
+            if {[[$old getMaster] getName] ne $filler} {
+                continue
+            }
+            lassign [$old getLocation] x y
+            set orient [$old getOrient]
+            set name [$old getName]
+            odb::dbInst_destroy $old
+            set index 0
+            foreach part $parts {
+                set new [odb::dbInst_create [block] [[ord::get_db] findMaster $part] ${name}_npc$index]
+                $new setOrient $orient
+                $new setLocation $x $y
+                $new setPlacementStatus PLACED
+                set x [[$new getBBox] xMax]
+                incr index
+            }
+            incr swapped
+        }
+    }
+    return $swapped
+}
 
-    # The diode repair legalises its diodes itself, so every routed cell is
-    # locked while it runs.
+if {$eco_round == 0} {
+    set stage_start $eco_start
+} else {
+    set stage_start [file rootname $eco_result].round$eco_round.odb
+}
+open_stage $stage_start
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use sky130_fd_sc_hd__probec_*
+source [file join [file dirname [info script]] wires.tcl]
+set trunk_rule [[block] findNonDefaultRule clock_2cut]
+
+if {$eco_round == 0} {
+    #------------------------------------------------------------------------------
+    # Parasitics of the routed start
+    #------------------------------------------------------------------------------
+    # The start's parasitics are extracted in a session of their own (ECO_START
+    # with .CORNER.spef for .odb), because extraction rewrites the routed wires
+    # of the session that runs it, and the router then stops on them (DRT-1010).
+    read_corner_parasitics [file rootname $eco_start]
+    report_routed_figures eco_start $build_dir/reports/eco_start.timing.rpt
+    puts "ECO start antenna_nets [check_antennas]"
+    report_step parasitics
+
+    #------------------------------------------------------------------------------
+    # Trunk nets in the start's markers
+    #------------------------------------------------------------------------------
+    # The route_clock stage fixes the clock trunk's wires, so the detailed router
+    # routes the signal nets around them. Where a signal net's pin access meets a
+    # trunk net's own pin access, the route stage ends with a marker that it
+    # cannot clear (42 markers, each between a trunk net and a signal net on
+    # met1, in the route of run r14). The trunk nets that the start's marker
+    # report names are set ROUTED again, so that the router can mend them too.
+    set eco_markers $::env(ECO_MARKERS)
+    if {![file exists $eco_markers]} {
+        flow_error "no marker report $eco_markers for the ECO's start"
+    }
+    set marker_nets {}
+    set report [open $eco_markers]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            # Split on blanks, not as a Tcl list, which would drop the escapes
+            # of names such as g_lane\[5\].u_lane.level_new\[7\].
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.*)$} $source -> name]} {
+                    dict set marker_nets $name 1
+                }
+            }
+        }
+    }
+    close $report
+    set released 0
+    foreach name [dict keys $marker_nets] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            flow_error "the marker report names net $name, which is not in the database"
+        }
+        if {[$net getNonDefaultRule] eq $trunk_rule && [wire_type $net] eq "FIXED"} {
+            set_wire_type $net ROUTED
+            incr released
+        }
+    }
+    puts "ECO trunk nets in markers set ROUTED: $released"
+
     remove_fillers
     set before  [signal_net_pins]
     set masters [cell_masters]
-    set locked  {}
-    foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    apply_padding
-    set_placement_padding -masters $diode_master -left 1 -right 1
-    # One iteration, as the repair asks when it reads detailed routes
-    # (GRT-0121 in run r12); the rounds repeat it.
-    repair_antennas $diode_master -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    # Diodes on the clock trunk would take its fixed wires away: in run r15's
-    # first trial the round's router left the 25 trunk nets that had got a
-    # diode without any wire. New diodes on trunk nets are taken out again,
-    # and the trunk keeps the diodes of the global route stage.
-    set trunk_diodes 0
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ne $diode_master || [dict exists $masters [$inst getName]]} {
-            continue
-        }
-        set diode_net [[$inst findITerm DIODE] getNet]
-        if {$diode_net ne "NULL" && [$diode_net getNonDefaultRule] eq $trunk_rule} {
-            odb::dbInst_destroy $inst
-            incr trunk_diodes
-        }
-    }
-    puts "ECO round $round diodes on trunk nets taken out: $trunk_diodes"
-    # The padding on diodes is only for the repair's own placement. The
-    # route stage's diodes stand without it, so the legalisation and its
-    # check take the block's padding alone (run r12 stopped on 3,898
-    # padding misses, 1,013 of them diodes, with the diodes' padding in
-    # force).
-    set_placement_padding -masters $diode_master -left 0 -right 0
-    puts "ECO round $round cells new: [legalise_changed_cells $masters]"
+
+    #------------------------------------------------------------------------------
+    # Change
+    #------------------------------------------------------------------------------
+    source $eco_change
+    report_step change
+
+    puts "ECO cells new or resized: [legalise_changed_cells $masters]"
     global_connect
-    open_incremental_route $before
-    puts "ECO round $round nets rerouted: [destroy_changed_wires $before]"
+    puts "ECO nets rerouted: [destroy_changed_wires $before]"
     global_route -end_incremental -allow_congestion
+    report_step global_route
+
+    save_stage [file rootname $eco_result].round1.odb
+    report_step save
+    exit
 }
 
-apply_padding
-check_placement -verbose
+#------------------------------------------------------------------------------
+# Round: detailed route, antenna check, and the diode repair for the next
+#------------------------------------------------------------------------------
+set last_round 3
+filler_placement $fill_masters
+puts "ECO round $eco_round decap fillers changed at npc steps: [swap_npc_fillers $npc_filler_swaps]"
+global_connect
 
-save_stage $eco_result
+# The router also works on the markers left by the route stage, so it is
+# capped like that stage.
+detailed_route_again_on_access [file rootname $eco_result].drc.rpt
+set antenna_nets [check_antennas]
+puts "ECO round $eco_round antenna_nets $antenna_nets"
+report_step detailed_route_$eco_round
+
+# Every net with two pins or more must have a wire once the round has routed.
+set unrouted {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "ECO round $eco_round nets without wire: [llength $unrouted] [lrange $unrouted 0 9]"
+if {[llength $unrouted]} {
+    flow_error "round $eco_round left [llength $unrouted] nets without a wire"
+}
+
+set status [open [file rootname $eco_result].round.status w]
+if {$antenna_nets == 0 || $eco_round == $last_round} {
+    apply_padding
+    check_placement -verbose
+    save_stage $eco_result
+    puts $status done
+    close $status
+    report_step save
+    exit
+}
+
+# The diode repair legalises its diodes itself, so every routed cell is
+# locked while it runs. Diodes on trunk nets stay: the trunk nets that get
+# one are routed again in the next round's session, under their rule.
+remove_fillers
+set before  [signal_net_pins]
+set masters [cell_masters]
+set locked  {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+apply_padding
+set_placement_padding -masters $diode_master -left 1 -right 1
+# One iteration, as the repair asks when it reads detailed routes (GRT-0121
+# in run r12); the rounds repeat it.
+repair_antennas $diode_master -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# The padding on diodes is only for the repair's own placement. The route
+# stage's diodes stand without it, so the legalisation and its check take
+# the block's padding alone (run r12 stopped on 3,898 padding misses, 1,013
+# of them diodes, with the diodes' padding in force).
+set_placement_padding -masters $diode_master -left 0 -right 0
+puts "ECO round $eco_round cells new: [legalise_changed_cells $masters]"
+global_connect
+open_incremental_route $before
+puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
+global_route -end_incremental -allow_congestion
+save_stage [file rootname $eco_result].round[expr {$eco_round + 1}].odb
+puts $status again
+close $status
 report_step save

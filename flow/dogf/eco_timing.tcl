@@ -158,7 +158,23 @@ foreach net [[block] getNets] {
     if {[llength $drivers] != 1} {
         continue
     }
-    lassign [[[lindex $drivers 0] getInst] getLocation] driver_x driver_y
+    set leaf_driver [[lindex $drivers 0] getInst]
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    # The far register's buffer is fed from the leaf buffer's own input net
+    # where the leaf driver is a buffer, so that the long wire hangs on that
+    # net, which has no register clock pin, and the register stays the same
+    # number of stages from the root. In run r15 H the buffer hung on the
+    # leaf net itself, which then spanned 670 um, and the leaf's seven other
+    # clock pins had 180 ps of slew at tt (limit 150 ps).
+    set feed_net $net
+    set leaf_master [get_lib_cells -of_objects [get_cells [$leaf_driver getName]]]
+    if {[get_property $leaf_master is_buffer]} {
+        set leaf_inputs [lmap iterm [$leaf_driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set leaf_input_net [[lindex $leaf_inputs 0] getNet]
+        if {[llength $leaf_inputs] == 1 && $leaf_input_net ne "NULL" && [$leaf_input_net getNonDefaultRule] eq "NULL"} {
+            set feed_net $leaf_input_net
+        }
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
@@ -175,11 +191,11 @@ foreach net [[block] getNets] {
             $sink_net setSigType CLOCK
             $iterm disconnect
             $iterm connect $sink_net
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $feed_net
             [$buffer findITerm X] connect $sink_net
             $buffer setLocation $sink_x $sink_y
             $buffer setPlacementStatus PLACED
-            lappend clock_sink_buffers [format "%s/%s (%.0f um)" [$inst getName] [[$iterm getMTerm] getName] $distance]
+            lappend clock_sink_buffers [format "%s/%s (%.0f um, fed from %s)" [$inst getName] [[$iterm getMTerm] getName] $distance [$feed_net getName]]
         }
     }
 }
@@ -196,7 +212,10 @@ open_incremental_route $before
 # again afterwards.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design -cap_margin 10 -slew_margin 10
+# The slew margin covers the diodes and reroutes that follow this repair:
+# with a margin of 10% run r15 H ended with 33 pins over the 0.75 ns limit,
+# the worst at 0.848 ns (13% over) on a net that got a diode afterwards.
+repair_design -cap_margin 10 -slew_margin 20
 read_constraints $func_sdc
 
 #------------------------------------------------------------------------------
