@@ -202,15 +202,22 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	PARASITICS_DB=$(FLOW_DIR)/route.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_parasitics.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/eco_parasitics.log; exit 1; }; \
 	extracted=$$(date +%s); \
-	rm -f $@ $(FLOW_DIR)/eco.round*; \
-	for round in 0 1 2 3; do \
-	  ECO_START=$(FLOW_DIR)/route.odb ECO_MARKERS=$(FLOW_DIR)/reports/route_drc.rpt \
-	    ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@ ECO_ROUND=$$round \
-	    $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$$round.log 2>&1 || { tail -30 $(LOG_DIR)/eco_$$round.log; exit 1; }; \
-	  test $$round -eq 0 || test "$$(cat $(FLOW_DIR)/eco.round.status)" = again || break; \
+	rm -f $@ $(FLOW_DIR)/eco.round* $(FLOW_DIR)/eco.routed*; \
+	eco="ECO_START=$(FLOW_DIR)/route.odb ECO_MARKERS=$(FLOW_DIR)/reports/route_drc.rpt \
+	  ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@"; \
+	env $$eco ECO_ROUND=0 $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_0.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/eco_0.log; exit 1; }; \
+	for round in 1 2 3 4; do \
+	  env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/eco_$${round}_route.log; exit 1; }; \
+	  PARASITICS_DB=$(FLOW_DIR)/eco.routed$$round.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_$${round}_parasitics.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/eco_$${round}_parasitics.log; exit 1; }; \
+	  env $$eco ECO_ROUND=$$round ECO_PHASE=repair $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_repair.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/eco_$${round}_repair.log; exit 1; }; \
+	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = again || break; \
 	done; \
 	test -f $@ || { echo "eco: no database after the last round"; exit 1; }; \
-	cat $(LOG_DIR)/eco_[0-3].log > $(LOG_DIR)/eco.log; \
+	cat $(LOG_DIR)/eco_0.log $(LOG_DIR)/eco_[1-4]_*.log > $(LOG_DIR)/eco.log; \
 	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 
 $(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/dogf/routed.tcl constraints/func.sdc))

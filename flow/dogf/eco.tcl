@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] routed.tcl]
 # command line, so that the frozen design's own scripts stay as they are.
 #
 # The stage runs as a chain of sessions, each started by the Makefile with
-# ECO_ROUND set. Round 0 makes the change and saves the database with its
-# incremental global route. Each later round opens the last round's database,
-# routes it in detail and checks the antenna rule; it then either saves the
-# result, or repairs with diodes and saves the database for the next round.
+# ECO_ROUND (and ECO_PHASE from round 1 on) set. Round 0 makes the change and
+# saves the database with its incremental global route. Each later round
+# routes the last round's database in detail (phase route), has it extracted
+# in a session of its own, and then checks and repairs it on those
+# parasitics (phase repair), see "Rounds" below.
 # The detailed router keeps its own copy of the design from its first call in
 # a session (it read the design once in run r15 H's three rounds), and a
 # second call there did not route the trunk nets whose wires the diode repair
@@ -23,6 +24,7 @@ set eco_start  $::env(ECO_START)
 set eco_change $::env(ECO_CHANGE)
 set eco_result $::env(ECO_RESULT)
 set eco_round  $::env(ECO_ROUND)
+set eco_phase  [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "route"}]
 set eco_clock  [clock seconds]
 
 proc report_step {step} {
@@ -247,8 +249,10 @@ proc swap_npc_fillers {swaps} {
 
 if {$eco_round == 0} {
     set stage_start $eco_start
-} else {
+} elseif {$eco_phase eq "route"} {
     set stage_start [file rootname $eco_result].round$eco_round.odb
+} else {
+    set stage_start [file rootname $eco_result].routed$eco_round.odb
 }
 open_stage $stage_start
 set ::clock_tree_built 1
@@ -332,37 +336,64 @@ if {$eco_round == 0} {
 }
 
 #------------------------------------------------------------------------------
-# Round: detailed route, antenna check, and the diode repair for the next
+# Rounds
 #------------------------------------------------------------------------------
-set last_round 3
-filler_placement $fill_masters
-puts "ECO round $eco_round decap fillers changed at npc steps: [swap_npc_fillers $npc_filler_swaps]"
-global_connect
+# A round has three sessions. The route session routes the last database in
+# detail and saves it; a session of its own extracts it (parasitics.tcl);
+# the repair session reads those parasitics, checks the antenna rule, the
+# slew and capacitance limits and the timing, and either saves the result
+# or repairs and saves the database for the next round. Every repair thus
+# sees the diodes and routed parasitics of the round before: in run r16's
+# first trial, repairs made on estimated parasitics left 24 slew pins
+# (diodes added after the repair) and a setup miss 0.14 ns worse than the
+# repair had estimated.
+set last_round 4
+set round_prefix [file rootname $eco_result]
+set status [open $round_prefix.round.status w]
 
-# The router also works on the markers left by the route stage, so it is
-# capped like that stage.
-detailed_route_again_on_access [file rootname $eco_result].drc.rpt
+if {$eco_phase eq "route"} {
+    filler_placement $fill_masters
+    puts "ECO round $eco_round decap fillers changed at npc steps: [swap_npc_fillers $npc_filler_swaps]"
+    global_connect
+    # The router also works on the markers left by the route stage, so it is
+    # capped like that stage.
+    detailed_route_again_on_access $round_prefix.drc.rpt
+    report_step detailed_route_$eco_round
+
+    # Every net with two pins or more must have a wire once the round has
+    # routed.
+    set unrouted {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    puts "ECO round $eco_round nets without wire: [llength $unrouted] [lrange $unrouted 0 9]"
+    if {[llength $unrouted]} {
+        flow_error "round $eco_round left [llength $unrouted] nets without a wire"
+    }
+    save_stage $round_prefix.routed$eco_round.odb
+    puts $status routed
+    close $status
+    report_step save
+    exit
+}
+
+# Repair session
+read_corner_parasitics $round_prefix.routed$eco_round
+report_routed_figures round$eco_round $build_dir/reports/eco_round$eco_round.timing.rpt
 set antenna_nets [check_antennas]
-puts "ECO round $eco_round antenna_nets $antenna_nets"
-report_step detailed_route_$eco_round
-
-# Every net with two pins or more must have a wire once the round has routed.
-set unrouted {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-puts "ECO round $eco_round nets without wire: [llength $unrouted] [lrange $unrouted 0 9]"
-if {[llength $unrouted]} {
-    flow_error "round $eco_round left [llength $unrouted] nets without a wire"
-}
-
-set status [open [file rootname $eco_result].round.status w]
-if {$antenna_nets == 0 || $eco_round == $last_round} {
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins  [sta::max_capacitance_violation_count]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "ECO round $eco_round antenna_nets $antenna_nets slew_pins $slew_pins capacitance_pins $cap_pins setup_wns_ns $setup_wns hold_wns_ns $hold_wns"
+if {($antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $setup_wns >= 0 && $hold_wns >= 0)
+    || $eco_round == $last_round} {
+    # The result is the routed database itself, with its fillers.
     apply_padding
     check_placement -verbose
     save_stage $eco_result
@@ -372,38 +403,56 @@ if {$antenna_nets == 0 || $eco_round == $last_round} {
     exit
 }
 
-# The diode repair legalises its diodes itself, so every routed cell is
-# locked while it runs. Diodes on trunk nets stay: the trunk nets that get
-# one are routed again in the next round's session, under their rule.
 remove_fillers
 set before  [signal_net_pins]
 set masters [cell_masters]
-set locked  {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+
+# The diode repair legalises its diodes itself, so every routed cell is
+# locked while it runs. Diodes on trunk nets stay: a trunk net that gets one
+# is routed again in the next route session, under its rule.
+if {$antenna_nets > 0} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    apply_padding
+    set_placement_padding -masters $diode_master -left 1 -right 1
+    # One iteration, as the repair asks when it reads detailed routes
+    # (GRT-0121 in run r12); the rounds repeat it.
+    repair_antennas $diode_master -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # The padding on diodes is only for the repair's own placement. The
+    # route stage's diodes stand without it, so the legalisation and its
+    # check take the block's padding alone (run r12 stopped on 3,898 padding
+    # misses, 1,013 of them diodes, with the diodes' padding in force).
+    set_placement_padding -masters $diode_master -left 0 -right 0
+    puts "ECO round $eco_round diode cells legalised: [legalise_changed_cells $masters]"
+    set masters [cell_masters]
 }
-apply_padding
-set_placement_padding -masters $diode_master -left 1 -right 1
-# One iteration, as the repair asks when it reads detailed routes (GRT-0121
-# in run r12); the rounds repeat it.
-repair_antennas $diode_master -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-# The padding on diodes is only for the repair's own placement. The route
-# stage's diodes stand without it, so the legalisation and its check take
-# the block's padding alone (run r12 stopped on 3,898 padding misses, 1,013
-# of them diodes, with the diodes' padding in force).
-set_placement_padding -masters $diode_master -left 0 -right 0
-puts "ECO round $eco_round cells new: [legalise_changed_cells $masters]"
+
+# Slew, capacitance, setup and hold on the round's extracted parasitics,
+# with the test ports released as in the change (eco_timing.tcl).
 global_connect
 open_incremental_route $before
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -cap_margin 10 -slew_margin 10
+read_constraints $func_sdc
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 0.08
+read_constraints $func_sdc
+puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $masters]"
+global_connect
 puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
 global_route -end_incremental -allow_congestion
-save_stage [file rootname $eco_result].round[expr {$eco_round + 1}].odb
+save_stage $round_prefix.round[expr {$eco_round + 1}].odb
 puts $status again
 close $status
 report_step save
