@@ -275,7 +275,6 @@ proc reroute_trunk_globally {before} {
         }
     }
     global_route -end_incremental -allow_congestion
-    puts "ECO trunk nets routed globally on the clock layers: [reroute_trunk_globally $before]"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     return [llength $trunk]
 }
@@ -361,6 +360,7 @@ if {$eco_round == 0} {
     global_connect
     puts "ECO nets rerouted: [destroy_changed_wires $before]"
     global_route -end_incremental -allow_congestion
+    puts "ECO trunk nets routed globally on the clock layers: [reroute_trunk_globally $before]"
     report_step global_route
 
     save_stage [file rootname $eco_result].round1.odb
