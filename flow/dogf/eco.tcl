@@ -247,38 +247,6 @@ proc swap_npc_fillers {swaps} {
     return $swapped
 }
 
-# The global router gives trunk nets long guides on met1 and met2 in spite
-# of the clock layer range, and the detailed router follows them: after run
-# r16 J's rounds the trunk nets that were routed again had 2,023 um of wire
-# below met3 (run r14's route stage, whose trunk is routed on narrowed
-# layers, 195 um). So the trunk nets among the changed nets are routed
-# globally once more with the signal range narrowed to the clock layers, as
-# the route_clock stage does.
-proc reroute_trunk_globally {before} {
-    global trunk_rule clock_layers signal_layers
-    set trunk {}
-    foreach net [changed_nets $before] {
-        if {[$net getNonDefaultRule] eq $trunk_rule} {
-            lappend trunk $net
-        }
-    }
-    if {[llength $trunk] == 0} {
-        return 0
-    }
-    set_routing_layers -signal $clock_layers -clock $clock_layers
-    global_route -start_incremental
-    foreach net $trunk {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    return [llength $trunk]
-}
-
 if {$eco_round == 0} {
     set stage_start $eco_start
 } elseif {$eco_phase eq "route"} {
@@ -360,7 +328,6 @@ if {$eco_round == 0} {
     global_connect
     puts "ECO nets rerouted: [destroy_changed_wires $before]"
     global_route -end_incremental -allow_congestion
-    puts "ECO trunk nets routed globally on the clock layers: [reroute_trunk_globally $before]"
     report_step global_route
 
     save_stage [file rootname $eco_result].round1.odb
@@ -485,7 +452,6 @@ puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $master
 global_connect
 puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
 global_route -end_incremental -allow_congestion
-puts "ECO round $eco_round trunk nets routed globally on the clock layers: [reroute_trunk_globally $before]"
 save_stage $round_prefix.round[expr {$eco_round + 1}].odb
 puts $status again
 close $status
