@@ -46,3 +46,6 @@ r15_eco_E,3eb9215+,final,-0.344,-7.529,-0.024,,1,661800,signoff FAIL (antenna pe
 r15_eco_H,c1bf5f4,eco,,,,,0,,9 threads; 2191 s; 3 rounds; new diodes on trunk nets taken out (84 and 48); 25 trunk nets left in pieces
 r15_eco_H,c1bf5f4,final,-0.308,-6.960,-0.025,,1,661479,signoff FAIL (parasitics, clocks 180.31 ps, rebuilt); open routing (25 opens) antenna 1 drc 1 lvs 25 opens slack electrical 33 pins; meas_ready meets; runs/signoff.csv
 r15_eco_I,1e92e20 (not kept),eco,,,,,,,8 threads; trunk wires detached during the diode repair; stopped after round 1: trunk net core_clk got a new wire
+r16_eco_J,aa33202,final,-0.335,-6.323,0.077,,0,664141,signoff FAIL only on stale pending rows for routing antenna drc lvs parasitics; open slack electrical 24 pins clocks 178.26 ps rebuilt; trunk below met3 2023 um
+r16_eco_K,b684678,final,-0.323,-8.034,0.080,,0,665172,rounds on extracted parasitics; signoff FAIL only on stale pending rows (routing antenna drc lvs parasitics clocks); open slack electrical 7 SRAM din pins rebuilt (passes with K's views); runs/signoff.csv
+r16_eco_L,c23d5ab,eco,-0.323,-8.034,0.080,,,,trunk second global route on clock layers; every round equal to K; taken out in a6c76d3

@@ -12,16 +12,17 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Release 1.0** is commit 9560e58 (tag `release-1.0`): the LEF and Liberty
-views in `views/` built by the clean-checkout `make signoff` run at commit
-8a1704a (runs/release-1.0.rst). 9560e58 differs from 8a1704a only in those
-views, run records, documentation and `signoff/pending`. **The block is not
-signed off.** Since release 1.0 the placement is spread (target density
-0.30 with the placer's routability mode) and the closing ECO stage is part
-of the chain; the runs below show where that leaves each check, and
-`signoff/pending` lists every open item. The views in `views/` are still
-release 1.0's, so the sign-off's rebuilt check fails on any later run until
-new views are committed.
+**Release 1.0** is commit 9560e58 (tag `release-1.0`), built by the
+clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
+**The block is not signed off.** Since release 1.0 the placement is spread
+(target density 0.30 with the placer's routability mode) and the closing
+ECO stage, in rounds that each route in a session of their own and repair
+on their own extraction, is part of the chain. At run r16 K (b684678, whose
+flow equals the head's) the sign-off finds routing, DRC, LVS, antennas,
+parasitics and clocks clean; setup (-0.323 ns) and the slew of seven SRAM
+data pins stay open, and the project's manufacturability check fails on
+the clock trunk's wire below met3. `views/` holds run r16 K's LEF and
+Liberty. `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -30,10 +31,12 @@ Runs behind the figures:
 - **release**: clean-checkout `make signoff` at 8a1704a (runs/release-1.0.rst).
 - **r14**: the spread placement to route and `make signoff` at 7a21483, the
   final stage reading the route (runs/r14_spread_route.rst).
-- **r15 H**: the ECO stage of c1bf5f4 on r14's route, then `make signoff
-  THREADS=12 SIGNOFF_ARGS=--record` at c1bf5f4, whose final stage reads the
-  ECO's database (runs/r15_eco.rst; an earlier ECO trial, r15 E, in the same
-  record). runs/signoff.csv holds this run's figures.
+- **r15 H**: the ECO stage of c1bf5f4 on r14's route, then `make signoff`
+  (runs/r15_eco.rst).
+- **r16 K**: the ECO stage of b684678 on r14's route, then `make signoff
+  THREADS=8 SIGNOFF_ARGS=--record` at b684678 (runs/r16_trunk_npc.rst, with
+  trials J and L). runs/signoff.csv holds this run's figures; the head's
+  flow scripts equal b684678's.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -41,30 +44,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.308 ns on 78 of 18,550 endpoints (labeler to pair_label); r14 -0.463 ns; release -0.194 ns | r15 H, c1bf5f4 |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | -0.025 ns at ff on 2 endpoints (object FIFO scan data); r14 +0.049 ns | r15 H, c1bf5f4 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet, meas_ready included (r14: -0.324 ns) | r15 H, c1bf5f4 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 76 of 18,550 endpoints (labeler to pair_label); r15 H -0.308 ns; release -0.194 ns | r16 K, b684678 |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns (r15 H: -0.025 ns at ff) | r16 K, b684678 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet | r16 K, b684678 |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.947 ns, 0.454 ns routed (clock report, trunk whole); r15 H: 2.952 ns, 0.685 ns with 25 trunk nets open | r14, 7a21483; r15 H |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.897 ns, 0.465 ns routed (the ECO's clock buffer at obj_valid; r14: 1.574 ns, 0.148 ns) | r15 H, c1bf5f4 |
-| Clock pin slew at tt | 150 ps | 180.31 ps on 7 pins of one obj_clk leaf (u_objout.u_fifo.read_gray[0]); r14: 183.29 ps on obj_valid's leaf, which the ECO mended | r15 H, c1bf5f4 |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r15 H |
-| Power | recorded | 138.2 mW at tt_025C_1v80 | r15 H |
-| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r15 H, c1bf5f4 |
-| Clock trunk below met3 | none | r14: 194.92 um in 61 shapes; r15 H: 25 of 1,847 trunk nets without whole wires (runs/r15_eco.rst) | r14, r15 H |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r15 H, c1bf5f4 |
-| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r15 H, c1bf5f4 |
-| Routing | clean | 25 open trunk nets, no marker, no short (release: 1,140 markers; r14: 37) | r15 H, c1bf5f4 |
-| DRC | clean | 1 (npc.2 between an and2_0 and a decap_12; release: 397, r14: 25) | r15 H, c1bf5f4 |
-| LVS | clean | the 25 open trunk nets, no short (release: 120 shorts; r14: 14) | r15 H, c1bf5f4 |
-| Antennas | none | 1 net, a trunk net (r15 E: 0; r14: 152; release: 114) | r15 H, c1bf5f4 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.936 ns, 0.467 ns routed (clock report) | r16 K, b684678 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.577 ns, 0.133 ns routed | r16 K, b684678 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf) | r16 K, b684678 |
+| Slew at ss | 0.75 ns | 7 SRAM data pins over, worst 0.853 ns (r15 H: 33 pins) | r16 K, b684678 |
+| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r16 K |
+| Power | recorded | 139.2 mW at tt_025C_1v80 | r16 K |
+| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r16 K, b684678 |
+| Clock trunk below met3 | none | 2,188.63 um in 1,038 shapes (r14: 194.92 um), trunk nets the ECO rounds routed again | r16 K, b684678 |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r16 K, b684678 |
+| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r16 K, b684678 |
+| Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r16 K, b684678 |
+| DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r16 K, b684678 |
+| LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r16 K, b684678 |
+| Antennas | none | none (release: 114 nets) | r16 K, b684678 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -94,24 +98,25 @@ Closed:
   scan shift, manufacturability, Liberty, LEF and pin order checks each fail
   on their bad inputs in `tests/cases/`.
 
+Since run r16 K (runs/r16_trunk_npc.rst): every detailed route of the ECO
+has a session of its own (the router kept its first copy of the design
+within a session and left 25 trunk nets without wires in r15 H); routing,
+DRC, LVS, antennas and parasitics are clean; hold meets; the clock pin slew
+meets (the far register's clock buffer hangs on its leaf buffer's input
+net); the npc.2 at an and2_0 beside a decap_12 is gone (that filler is
+split).
+
 Open (all listed in `signoff/pending`):
 
-- 25 clock trunk nets open after the ECO (routing, LVS, parasitics,
-  manufacturability and the core_clk skew of the clock report): the ECO's
-  diode repair takes the wires of the trunk nets that it repairs, and the
-  round's router does not build them again. Taking the new diodes off
-  again (H) did not keep the wires; holding the wires apart from the
-  repair stopped on the core_clk port net (trial I, runs/r15_eco.rst).
-- Setup -0.308 ns on 78 labeler endpoints (node_label and carry_valid to
-  pair_label), from the spread placement's longer wires.
-- Hold -0.025 ns at ff on 2 object FIFO scan-data endpoints.
-- Slew: 33 pins over 0.75 ns at ss (worst 0.848 ns); clock pin slew
-  180.31 ps on one obj_clk leaf of the stock tree (limit 150 ps).
-- Antennas: one trunk net (clkbuf_rib_17_net).
-- DRC: one npc.2 between an and2_0 and a decap_12.
+- Setup -0.323 ns on 76 labeler endpoints (node_label and carry_valid to
+  pair_label): a labeler decision reaches the 192 pair_label registers about
+  600 um away. Three attempts missed it (r15 H, r16 J, r16 K); the next
+  step is the placement of the pair registers by the labeler logic.
+- Slew: 7 SRAM data pins over 0.75 ns at ss (worst 0.853 ns).
+- Clock trunk wire below met3: 2,188.63 um, on trunk nets that the ECO's
+  diode rounds route again (manufacturability check).
 - Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
   SRAM, which the SRAM's own met4 already occupies.
-- The views in `views/` are release 1.0's (rebuilt check).
 - Placement by data flow: unit regions and held bank cells missed setup by
   10 to 18 ns at the clock stage (runs/r09_placement_trials.rst); the flow
   keeps timing-driven placement, now at a density of 0.30.
