@@ -194,7 +194,7 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc)
 # parasitics are extracted in a session of their own, because extraction
 # rewrites the wires of the database in its session.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
-	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/wires.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/wires.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(LOG_DIR)

@@ -247,6 +247,127 @@ proc swap_npc_fillers {swaps} {
     return $swapped
 }
 
+#------------------------------------------------------------------------------
+# Slew on routed parasitics
+#------------------------------------------------------------------------------
+# The slew repair works on placement estimates, which take a net's shortest
+# tree. A routed net that runs round an SRAM is much longer: in run r16 K
+# the wire buffer wire29352 drove u_bank2.u_macro/din0[8] at (591, 713) from
+# (593, 1155) through 0.177 pF of routed wire, where the estimate's straight
+# 442 um holds about half that, and the pin ended at 0.853 ns against the
+# 0.75 ns limit after three repairs had passed it as clean. So while the
+# extracted parasitics are loaded, each pin over slew_share of its limit
+# (the limit's violators, and the SRAM input pins, which lie at the end of
+# the longest nets) has its driver sized up in its own family (buf_6 to
+# buf_8, buf_12, buf_16), the smallest size that brings the pin within the
+# share, or the largest that improves it. Extraction holds while only the
+# driver's master changes. A driver that is no standard cell (an SRAM
+# output, a port) is listed and left.
+# A pin's limit is the one that the violator report gives, else the
+# design's own limit in the SDC.
+proc slew_check_pins {} {
+    global func_sdc
+    set sdc [open $func_sdc]
+    set text [read $sdc]
+    close $sdc
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> design_limit]} {
+        error "no design slew limit (set_max_transition) in $func_sdc"
+    }
+    set text ""
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit]} {
+            dict set pins $name $limit
+        }
+    }
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $pins $name]} {
+                dict set pins $name $design_limit
+            }
+        }
+    }
+    return $pins
+}
+
+proc driver_sizes {master_name} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master_name -> base size]
+        || [string match *clk* $base]} {
+        return {}
+    }
+    set larger {}
+    foreach candidate {1 2 3 4 6 8 12 16} {
+        if {$candidate > $size && [[ord::get_db] findMaster ${base}_$candidate] ne "NULL"} {
+            lappend larger ${base}_$candidate
+        }
+    }
+    return $larger
+}
+
+proc upsize_slew_drivers {slew_share} {
+    set resized {}
+    set left {}
+    dict for {name limit} [slew_check_pins] {
+        set pin [lindex [get_pins -quiet [string map {[ \\[ ] \\]} $name]] 0]
+        if {$pin eq ""} {
+            set pin [lindex [get_pins -quiet $name] 0]
+        }
+        if {$pin eq ""} {
+            error "slew check pin $name not found"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_share * $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set dbnet [expr {$net eq "" ? "NULL" : [[block] findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]}]
+        set driver "NULL"
+        if {$dbnet ne "NULL"} {
+            foreach iterm [$dbnet getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+            lappend left [format "%s %.3f (no cell driver)" $name $slew]
+            continue
+        }
+        set original [[$driver getMaster] getName]
+        set kept $original
+        set best $slew
+        foreach master [driver_sizes $original] {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            set new_slew [get_property $pin slew_max]
+            if {$new_slew < $best} {
+                set kept $master
+                set best $new_slew
+            }
+            if {$new_slew <= $slew_share * $limit} {
+                break
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $kept]
+        if {$kept eq $original} {
+            lappend left [format "%s %.3f (%s %s)" $name $slew [$driver getName] $original]
+        } else {
+            lappend resized [format "%s %.3f>%.3f (%s %s>%s)" $name $slew $best [$driver getName] \
+                [string map {sky130_fd_sc_hd__ ""} $original] [string map {sky130_fd_sc_hd__ ""} $kept]]
+        }
+    }
+    puts "ECO routed slew drivers sized up: [llength $resized]"
+    foreach line $resized {
+        puts "ECO routed slew $line"
+    }
+    puts "ECO routed slew pins left: [llength $left] $left"
+    return [llength $resized]
+}
+
 if {$eco_round == 0} {
     set stage_start $eco_start
 } elseif {$eco_phase eq "route"} {
@@ -406,6 +527,7 @@ if {($antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $setup_wns >= 0 
 remove_fillers
 set before  [signal_net_pins]
 set masters [cell_masters]
+upsize_slew_drivers 0.9
 
 # The diode repair legalises its diodes itself, so every routed cell is
 # locked while it runs. Diodes on trunk nets stay: a trunk net that gets one
@@ -443,11 +565,16 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 10 -slew_margin 10
 read_constraints $func_sdc
+# Launch gate copies and useful skew at the paths that fail now (in run r17
+# M, round 1's worst path started at a register that had not failed in the
+# change, u_labeler.upper_valid[0], -0.417 ns).
+source [file join [file dirname [info script]] eco_skew.tcl]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.08
 read_constraints $func_sdc
+destroy_unused_clock_cells
 puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $masters]"
 global_connect
 puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
