@@ -565,16 +565,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 10 -slew_margin 10
 read_constraints $func_sdc
-# Launch gate copies and useful skew at the paths that fail now (in run r17
-# M, round 1's worst path started at a register that had not failed in the
-# change, u_labeler.upper_valid[0], -0.417 ns).
-source [file join [file dirname [info script]] eco_skew.tcl]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.08
 read_constraints $func_sdc
-destroy_unused_clock_cells
 puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $masters]"
 global_connect
 puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"

@@ -1,34 +1,29 @@
 # =============================================================================
-# eco_skew.tcl : clock skew at the failing paths of the routed database
+# eco_skew.tcl : useful skew at the failing paths of the routed database
 # =============================================================================
 
-# Sourced by eco_timing.tcl in the ECO's change (round 0) and by eco.tcl in
-# each repair round, after the slew repair and before the setup repair, with
-# $eco_round set. Clock cells that are tried and not kept are destroyed by
-# destroy_unused_clock_cells after the hold repair.
+# Sourced by eco_timing.tcl in the ECO's change (round 0), after the slew
+# repair and before the setup repair. Clock cells that are tried and not
+# kept are destroyed by destroy_unused_clock_cells after the hold repair.
+#
+# Run r17 tried two further steps here and took both out again
+# (runs/r17_launch_gates.rst): a clock gate copy of its own for each launch
+# register of a failing path, and the same steps in every repair round. On
+# the estimate each copy brought its register's clock 0.1 to 0.2 ns earlier;
+# routed and extracted it brought none (u_labeler.carry_valid 2.851 ns
+# before, 2.870 ns with its copy), and the run's setup ended at -0.361 ns
+# against run r16 K's -0.323 ns. Taking a copy's clock from the capture
+# gate's clock net instead (trial r17 O) left node_label[21]'s clock at
+# 3.074 ns routed, and setup at -0.620 ns after one round.
 
-#------------------------------------------------------------------------------
-# Launch clock from a gate clone of its own
-#------------------------------------------------------------------------------
-# In run r16 K, 74 of the 76 failing endpoints were launched by one
-# register, u_labeler.node_label[17], whose clock came through the clock
-# gate copy u_labeler.u_loop_gate.u_cell_copy_119 (sdlclkp_4 with its group
-# of registers, 0.42 ns from CLK to GCLK at the slow corner), while its own
-# data input had 0.344 ns of setup slack and 0.827 ns of hold slack. A
-# launch register of a failing path that sits in such a group gets a copy of
-# its gate of its own (same CLK, GATE and SCE nets, as the clock stage makes
-# its copies), beside it, so that its clock comes earlier by the group's
-# load. The copy is kept only where the register's outputs gain and its own
-# inputs keep launch_floor of setup slack; hold is repaired after this.
-# The timer runs on one thread from here to the end of the useful skew
-# below: with the stage's seven threads, run r17 M's first trial stopped with
-# a segmentation fault in the timer's parallel arrival search
-# (ArrivalVisitor::pruneCrprArrivals) during the useful skew, after these
-# clock edits.
+# The timer runs on one thread from here to the end of the useful skew: in
+# run r17's first trial the timer stopped with a segmentation fault in its
+# parallel arrival search (ArrivalVisitor::pruneCrprArrivals) after clock
+# edits here.
 set_thread_count 1
 # A clock cell that is tried and not kept is taken out of its nets at once
-# but destroyed only after the last timing query of this script: in run r17
-# M's second trial the timer stopped with a segmentation fault, on one thread
+# but destroyed only after the last timing query of this script: in run r17's
+# second trial the timer stopped with a segmentation fault, on one thread
 # as well, at the first slack query after such a cell was destroyed.
 set unused_clock_cells {}
 proc set_aside {inst net} {
@@ -40,7 +35,6 @@ proc set_aside {inst net} {
     }
     lappend unused_clock_cells [list $inst $net]
 }
-set launch_floor 0.15
 proc output_slack {cell} {
     set worst 1e30
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -51,94 +45,6 @@ proc output_slack {cell} {
     }
     return $worst
 }
-
-proc input_slack {cell} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[sta::is_clock $pin]} {
-            continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-# Start points are read out before any slack query (see the useful skew
-# below for the reason). Once the worst launch register has its copy, the
-# paths from the next ones show, so the search is repeated, each register
-# tried once, for at most launch_passes passes.
-set launch_passes 6
-set launch_clones {}
-set launch_tried {}
-set launch_index 0
-for {set pass 1} {$pass <= $launch_passes} {incr pass} {
-    set launch_counts {}
-    set launch_cells {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-        set start [get_property $path_end startpoint]
-        set cell [lindex [get_cells -quiet -of_objects $start] 0]
-        if {$cell ne "" && ![dict exists $launch_tried [get_full_name $cell]]} {
-            dict incr launch_counts [get_full_name $cell]
-            dict set launch_cells [get_full_name $cell] $cell
-        }
-    }
-    if {![dict size $launch_counts]} {
-        break
-    }
-    foreach {cell_name count} [lsort -stride 2 -index 1 -integer -decreasing $launch_counts] {
-        dict set launch_tried $cell_name 1
-        # Objects, not names: a name's brackets would be read as a pattern.
-        set cell [dict get $launch_cells $cell_name]
-        set inst [[block] findInst [string map {[ \\[ ] \\]} $cell_name]]
-        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set clock_iterm [$inst findITerm CLK]
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-            continue
-        }
-        set gated_net [$clock_iterm getNet]
-        set gate "NULL"
-        foreach iterm [$gated_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set gate [$iterm getInst]
-            }
-        }
-        if {$gate eq "NULL" || ![string match *dlclkp* [[$gate getMaster] getName]]
-            || [llength [$gated_net getITerms]] <= 2} {
-            continue
-        }
-        set q_slack [output_slack $cell]
-        set d_slack [input_slack $cell]
-        set index [incr launch_index]
-        set clone [odb::dbInst_create [block] [$gate getMaster] eco_launch_gate_${eco_round}_$index]
-        foreach pin {CLK GATE SCE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set clone_net [odb::dbNet_create [block] eco_launch_net_${eco_round}_$index]
-        $clone_net setSigType CLOCK
-        [$clone findITerm GCLK] connect $clone_net
-        $clock_iterm disconnect
-        $clock_iterm connect $clone_net
-        $clone setLocation {*}[$inst getLocation]
-        $clone setPlacementStatus PLACED
-        set new_q [output_slack $cell]
-        set new_d [input_slack $cell]
-        puts [format "ECO launch gate %s (%d failing paths, gate %s): outputs %.3f>%.3f, inputs %.3f>%.3f" \
-            $cell_name $count [$gate getName] $q_slack $new_q $d_slack $new_d]
-        if {$new_q <= $q_slack + 0.01 || $new_d < $launch_floor} {
-            $clock_iterm disconnect
-            $clock_iterm connect $gated_net
-            set_aside $clone $clone_net
-            continue
-        }
-        lappend launch_clones [format "%s %.3f>%.3f" $cell_name $q_slack $new_q]
-    }
-}
-puts "ECO launch gate copies: [llength $launch_clones] $launch_clones"
 
 #------------------------------------------------------------------------------
 # Useful skew at failing registers
@@ -159,9 +65,8 @@ set skew_masters {
 set skew_target 0.12
 set skew_floor  0.15
 # The clock's insertion target is 3.0 ns at the slow corner (clock report);
-# a delayed register stays below skew_latency, which is under the largest
-# insertion that the tree itself reached in run r16 K (2.936 ns).
-set skew_latency 2.90
+# a delayed register stays below skew_latency.
+set skew_latency 2.85
 
 # The clock's latency at a register's clock pin: the earlier of the two
 # edges' late arrivals (the other edge comes half a period later).

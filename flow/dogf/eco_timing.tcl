@@ -228,8 +228,7 @@ read_constraints $func_sdc
 #------------------------------------------------------------------------------
 # Clock skew at failing paths
 #------------------------------------------------------------------------------
-# Launch gate copies and useful skew (eco_skew.tcl), also run in every
-# repair round.
+# Useful skew (eco_skew.tcl).
 source [file join [file dirname [info script]] eco_skew.tcl]
 
 #------------------------------------------------------------------------------
