@@ -49,3 +49,8 @@ r15_eco_I,1e92e20 (not kept),eco,,,,,,,8 threads; trunk wires detached during th
 r16_eco_J,aa33202,final,-0.335,-6.323,0.077,,0,664141,signoff FAIL only on stale pending rows for routing antenna drc lvs parasitics; open slack electrical 24 pins clocks 178.26 ps rebuilt; trunk below met3 2023 um
 r16_eco_K,b684678,final,-0.323,-8.034,0.080,,0,665172,rounds on extracted parasitics; signoff FAIL only on stale pending rows (routing antenna drc lvs parasitics clocks); open slack electrical 7 SRAM din pins rebuilt (passes with K's views); runs/signoff.csv
 r16_eco_L,c23d5ab,eco,-0.323,-8.034,0.080,,,,trunk second global route on clock layers; every round equal to K; taken out in a6c76d3
+r17_clean,669d648,final,-0.361,-3.458,0.081,,0,665198,clean-checkout make route at ced01c8 then make signoff at 669d648 (launch gate copies); signoff FAIL antenna (1 net) electrical (stale row only) rebuilt; open slack; trunk below met3 2547 um
+r17_eco_M,(local),eco,-0.327,-6.614,0.079,,,,first form of 669d648; timer segfault twice before cells were set aside; stopped in round 3
+r17_eco_N,669d648,eco,-0.310,-5.645,0.079,,,,equal to the clean run in rounds 1-2; stopped in round 3
+r17_eco_O,(local),eco,-0.620,-44.185,-0.111,,,,launch gate copies fed from capture gate nets; round 1 figures; stopped
+r17_eco_P,817a70f,final,-0.323,-9.846,0.081,,0,665148,routed-slew sizing with K skew; signoff FAIL antenna (1 net) electrical (stale row only) rebuilt (passes with P views); open slack; slew 0 pins; trunk below met3 2472 um; runs/signoff.csv

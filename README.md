@@ -17,12 +17,15 @@ clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
 **The block is not signed off.** Since release 1.0 the placement is spread
 (target density 0.30 with the placer's routability mode) and the closing
 ECO stage, in rounds that each route in a session of their own and repair
-on their own extraction, is part of the chain. At run r16 K (b684678, whose
-flow equals the head's) the sign-off finds routing, DRC, LVS, antennas,
-parasitics and clocks clean; setup (-0.323 ns) and the slew of seven SRAM
-data pins stay open, and the project's manufacturability check fails on
-the clock trunk's wire below met3. `views/` holds run r16 K's LEF and
-Liberty. `signoff/pending` lists every open item.
+on their own extraction, is part of the chain. Run r17 built the head's
+flow from a clean checkout to the route (its placement and route equal run
+r14's), and trial r17 P ran the head's ECO (817a70f) on that route and
+then `make signoff`: the sign-off finds routing, DRC, LVS, parasitics,
+clocks and electrical clean (the slew misses at SRAM data pins are gone);
+setup (-0.323 ns) and one antenna net stay open, and the project's
+manufacturability check fails on the clock trunk's wire below met3.
+`views/` holds trial P's LEF and Liberty. `signoff/pending` lists every
+open item.
 
 ## Targets and results
 
@@ -35,8 +38,13 @@ Runs behind the figures:
   (runs/r15_eco.rst).
 - **r16 K**: the ECO stage of b684678 on r14's route, then `make signoff
   THREADS=8 SIGNOFF_ARGS=--record` at b684678 (runs/r16_trunk_npc.rst, with
-  trials J and L). runs/signoff.csv holds this run's figures; the head's
-  flow scripts equal b684678's.
+  trials J and L).
+- **r17 clean**: a fresh clone with an empty build folder, `make route` at
+  ced01c8, then the same clone at 669d648 through `make signoff THREADS=7`
+  (runs/r17_launch_gates.rst).
+- **r17 P**: the head's ECO (817a70f) on the same route, then `make signoff
+  THREADS=8 SIGNOFF_ARGS=--record` in its worktree. runs/signoff.csv holds
+  this run's figures; the head's flow scripts equal 817a70f's.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -44,31 +52,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 76 of 18,550 endpoints (labeler to pair_label); r15 H -0.308 ns; release -0.194 ns | r16 K, b684678 |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns (r15 H: -0.025 ns at ff) | r16 K, b684678 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet | r16 K, b684678 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r17 clean -0.361 ns; r16 K -0.323 ns; release -0.194 ns | r17 P, 817a70f |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.081 ns (r15 H: -0.025 ns at ff) | r17 P, 817a70f |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet | r17 P, 817a70f |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.936 ns, 0.467 ns routed (clock report) | r16 K, b684678 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.577 ns, 0.133 ns routed | r16 K, b684678 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf) | r16 K, b684678 |
-| Slew at ss | 0.75 ns | 7 SRAM data pins over, worst 0.853 ns (r15 H: 33 pins) | r16 K, b684678 |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r16 K |
-| Power | recorded | 139.2 mW at tt_025C_1v80 | r16 K |
-| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r16 K, b684678 |
-| Clock trunk below met3 | none | 2,188.63 um in 1,038 shapes (r14: 194.92 um), trunk nets the ECO rounds routed again | r16 K, b684678 |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r16 K, b684678 |
-| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r16 K, b684678 |
-| Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r16 K, b684678 |
-| DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r16 K, b684678 |
-| LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r16 K, b684678 |
-| Antennas | none | none (release: 114 nets) | r16 K, b684678 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report) | r17 P, 817a70f |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed | r17 P, 817a70f |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf) | r17 P, 817a70f |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns) | r17 P, 817a70f |
+| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r17 P |
+| Power | recorded | 139.2 mW at tt_025C_1v80 | r17 P |
+| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r17 P, 817a70f |
+| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes or in the route's markers, routed again by the ECO | r17 P, 817a70f |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r17 P, 817a70f |
+| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r17 P, 817a70f |
+| Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r17 P, 817a70f |
+| DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r17 P, 817a70f |
+| LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r17 P, 817a70f |
+| Antennas | none | 1 net, a clock gate copy's scan-enable pin (r16 K: none; release: 114 nets) | r17 P, 817a70f |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -106,15 +114,25 @@ meets (the far register's clock buffer hangs on its leaf buffer's input
 net); the npc.2 at an and2_0 beside a decap_12 is gone (that filler is
 split).
 
+Since run r17 (runs/r17_launch_gates.rst): a clean-checkout build to the
+route repeats run r14's placement and route exactly; the ECO sizes up the
+drivers of slow pins on the routed extraction (the SRAM data pins' routes
+run round the SRAM, which the repair's estimate does not see), and the
+sign-off's electrical check is clean. Launch gate copies, tried in the
+clean run, gave no earlier clock once routed and were taken out.
+
 Open (all listed in `signoff/pending`):
 
-- Setup -0.323 ns on 76 labeler endpoints (node_label and carry_valid to
-  pair_label): a labeler decision reaches the 192 pair_label registers about
-  600 um away. Three attempts missed it (r15 H, r16 J, r16 K); the next
-  step is the placement of the pair registers by the labeler logic.
-- Slew: 7 SRAM data pins over 0.75 ns at ss (worst 0.853 ns).
-- Clock trunk wire below met3: 2,188.63 um, on trunk nets that the ECO's
-  diode rounds route again (manufacturability check).
+- Setup -0.323 ns on 94 labeler endpoints (node_label to pair_label):
+  about twenty cells of labeler logic and 0.28 ns of clock derate on launch
+  and capture clocks that part high in the tree. Five attempts missed it
+  (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
+  from the clock tree or the placement.
+- One antenna net after the ECO's last round (a clock gate copy's
+  scan-enable pin), which the last round does not repair.
+- Clock trunk wire below met3: 2,471.91 um, on trunk nets that get diodes
+  (antenna breaks at small pad and tap inputs on long rib nets) or that the
+  route's markers name (manufacturability check).
 - Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
   SRAM, which the SRAM's own met4 already occupies.
 - Placement by data flow: unit regions and held bank cells missed setup by
