@@ -829,11 +829,215 @@ read_constraints $func_sdc
 global_connect
 
 #------------------------------------------------------------------------------
+# Antenna diodes on the trunk
+#------------------------------------------------------------------------------
+# With the trunk routed alone (route_clock stage of run r18 B), 19 rib nets
+# broke the met3 side-area rule at small inputs: balancing delay cells and
+# clkbuf_2 pads (0.213 um2 of gate) and clkinv_4 taps (1.152 um2), each
+# reached by a met3 piece that joins the rib's driver only through met4. The
+# diodes that the later repairs added for them stood where the legaliser
+# found room, and their links ran on met1 and met2 up to tens of microns
+# from either pin (runs/r18_antenna_round.rst section 3). So each small input
+# on a long trunk net gets a diode here, abutted to its cell on the side of
+# the pin: the legaliser keeps two sites free on both sides of those cells,
+# and the diode takes the two on the pin's side once the cells are mirrored.
+set diode_master_name sky130_fd_sc_hd__diode_2
+set diode_gate_limit  2.0
+set diode_span_limit  40.0
+
+# Gate area of an input pin from the cell LEF (ANTENNAGATEAREA)
+set gate_areas {}
+proc gate_area {master_name pin_name} {
+    global gate_areas cell_lefs
+    if {![dict exists $gate_areas $master_name/$pin_name]} {
+        if {![info exists ::cell_lef_text]} {
+            set in [open [lindex $cell_lefs 0]]
+            set ::cell_lef_text [read $in]
+            close $in
+        }
+        if {![regexp "\nMACRO $master_name\n(.*?)\nEND $master_name\n" $::cell_lef_text -> body] ||
+            ![regexp "\n\\s*PIN $pin_name\n(.*?)\n\\s*END $pin_name\n" $body -> pin_body] ||
+            ![regexp {ANTENNAGATEAREA\s+([0-9.]+)} $pin_body -> area]} {
+            flow_error "no ANTENNAGATEAREA for $master_name/$pin_name in [lindex $cell_lefs 0]"
+        }
+        dict set gate_areas $master_name/$pin_name $area
+    }
+    return [dict get $gate_areas $master_name/$pin_name]
+}
+
+# Half perimeter of a net's pins, in um
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+    }
+    return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Inputs of buffers, inverters and gates on trunk nets (clock nets that feed
+# anything but sinks) longer than the span limit, with less gate area than
+# the limit
+proc trunk_diode_targets {} {
+    global diode_gate_limit diode_span_limit
+    set targets {}
+    foreach net [clock_nets] {
+        set loads {}
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {![is_clock_sink $master]} {
+                set trunk 1
+                lappend loads $iterm
+            }
+        }
+        if {!$trunk || [net_span $net] <= $diode_span_limit} {
+            continue
+        }
+        foreach iterm $loads {
+            if {[gate_area [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]] < $diode_gate_limit} {
+                lappend targets $iterm
+            }
+        }
+    }
+    return $targets
+}
+
+# Placed cells by row, as {x0 x1} intervals with the block's padding on
+# padded masters, and the rows' own extents
+proc occupied_by_row {} {
+    global padded_masters
+    set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+    set padded {}
+    foreach master_name [masters_matching $padded_masters] {
+        dict set padded $master_name 1
+    }
+    set occupied {}
+    foreach inst [[block] getInsts] {
+        set box [$inst getBBox]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site_width : 0}]
+        if {[[$inst getMaster] isBlock]} {
+            # A macro covers every row it spans.
+            foreach row [[block] getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+                    dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+                }
+            }
+            continue
+        }
+        dict lappend occupied [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    }
+    return $occupied
+}
+
+proc slot_is_free {occupied y x0 x1} {
+    if {![dict exists $occupied $y]} {
+        return 1
+    }
+    foreach span [dict get $occupied $y] {
+        if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc slot_in_row {y x0 x1} {
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slot_in_blockage {y x0 x1 y1} {
+    foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A diode for each target, abutted on its pin's side, or on the other side
+# where that is taken. Returns the number of targets left without one.
+proc place_trunk_diodes {targets} {
+    global diode_master_name
+    set master   [[ord::get_db] findMaster $diode_master_name]
+    set width    [$master getWidth]
+    set height   [$master getHeight]
+    set occupied [occupied_by_row]
+    set placed   0
+    set missed   {}
+    foreach iterm $targets {
+        set inst [$iterm getInst]
+        set box  [$inst getBBox]
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set left  [list [expr {[$box xMin] - $width}] [$box xMin]]
+        set right [list [$box xMax] [expr {[$box xMax] + $width}]]
+        if {2 * $pin_x < [$box xMin] + [$box xMax]} {
+            set sides [list $left $right]
+        } else {
+            set sides [list $right $left]
+        }
+        set y [$box yMin]
+        set done 0
+        foreach side $sides {
+            lassign $side x0 x1
+            if {[slot_is_free $occupied $y $x0 $x1] && [slot_in_row $y $x0 $x1] &&
+                ![slot_in_blockage $y $x0 $x1 [expr {$y + $height}]]} {
+                set diode [odb::dbInst_create [block] $master "clock_diode_$placed"]
+                $diode setOrient [$inst getOrient]
+                $diode setLocation $x0 $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm DIODE] connect [$iterm getNet]
+                dict lappend occupied $y [list $x0 $x1]
+                incr placed
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            lappend missed [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    puts "CLOCK trunk diodes placed: $placed, inputs left without one: [llength $missed] [lrange $missed 0 9]"
+    return [llength $missed]
+}
+
+#------------------------------------------------------------------------------
 # Legalisation
 #------------------------------------------------------------------------------
 apply_padding
+set diode_targets [trunk_diode_targets]
+set diode_cells [get_cells [lsort -unique [lmap iterm $diode_targets {[$iterm getInst] getName}]]]
+puts "CLOCK trunk inputs for diodes: [llength $diode_targets] on [llength $diode_cells] cells"
+set_placement_padding -instances $diode_cells -left 2 -right 2
 detailed_placement
 optimize_mirroring
+set_placement_padding -instances $diode_cells -left 0 -right 0
+place_trunk_diodes $diode_targets
+global_connect
 check_placement -verbose
 
 #------------------------------------------------------------------------------
