@@ -368,6 +368,248 @@ proc upsize_slew_drivers {slew_share} {
     return [llength $resized]
 }
 
+#------------------------------------------------------------------------------
+# Route markers at the clock trunk
+#------------------------------------------------------------------------------
+# The route_clock stage fixes the clock trunk's wires, so the detailed router
+# routes the signal nets around them. Where a signal cell's pin abuts a trunk
+# cell's input, the trunk's pin access on met1 leaves the signal pin no access
+# of its own, and the route stage ends with a marker that it cannot clear (42
+# markers, each between a trunk net and a signal net on met1, in the routes of
+# runs r14, r17 and r18; every one read in run r18 B lay between the right-hand
+# pin of a signal cell and the abutting trunk cell or diode). A trunk net that
+# the router may mend (ROUTED) is routed again with met1 and met2 well away
+# from its pins: in run r17 K the 28 trunk nets so released carried 233.8 um
+# of trunk wire below met3. So the signal cell of such a marker is moved away
+# from the trunk cell instead, to the nearest free place within twelve sites
+# and two rows, and its nets are routed again. Only the trunk nets of markers that
+# no move clears are released to the router.
+proc marker_records {report_file} {
+    if {![file exists $report_file]} {
+        flow_error "no marker report $report_file"
+    }
+    set dbu [[block] getDbUnitsPerMicron]
+    set records {}
+    set nets {}
+    set report [open $report_file]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            # Split on blanks, not as a Tcl list, which would drop the escapes
+            # of names such as g_lane\[5\].u_lane.level_new\[7\].
+            set nets {}
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.*)$} $source -> name]} {
+                    set net [[block] findNet $name]
+                    if {$net eq "NULL"} {
+                        flow_error "the marker report names net $name, which is not in the database"
+                    }
+                    lappend nets $net
+                }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend records [list $nets [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        }
+    }
+    close $report
+    return $records
+}
+
+proc is_fixed_trunk {net} {
+    global trunk_rule
+    return [expr {[$net getNonDefaultRule] eq $trunk_rule && [wire_type $net] eq "FIXED"}]
+}
+
+# Distance from a point to a box, in database units
+proc box_distance {box x y} {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    return [expr {hypot($dx, $dy)}]
+}
+
+proc nearest_cell {net x y} {
+    set best ""
+    set best_distance 1e30
+    foreach iterm [$net getITerms] {
+        set distance [box_distance [[$iterm getInst] getBBox] $x $y]
+        if {$distance < $best_distance} {
+            set best [$iterm getInst]
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# Placed cells by row as {x0 x1 name}, padded masters with their padding
+proc row_spans {} {
+    global padded_masters site_width
+    set padded {}
+    foreach master_name [masters_matching $padded_masters] {
+        dict set padded $master_name 1
+    }
+    set spans {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site_width : 0}]
+        dict lappend spans [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] [$inst getName]]
+    }
+    return [list $spans $padded]
+}
+
+proc span_is_free {spans y x0 x1 own} {
+    if {![dict exists $spans $y]} {
+        return 1
+    }
+    foreach span [dict get $spans $y] {
+        lassign $span a b name
+        if {$name ne $own && $a < $x1 && $b > $x0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc span_in_row {y x0 x1} {
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc span_off_macros {y0 x0 x1 y1} {
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Places for a cell near its own, nearest first: two to twelve sites along
+# its row away from the trunk cell, then the same reach both ways in the two
+# rows above and below, each with its row's orientation.
+proc cell_slots {box away} {
+    global site_width
+    set rows {}
+    foreach row [[block] getRows] {
+        dict set rows [[$row getBBox] yMin] [$row getOrient]
+    }
+    set height [$box getDY]
+    set slots {}
+    foreach rows_off {0 1 -1 2 -2} {
+        set y [expr {[$box yMin] + $rows_off * $height}]
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        set orient [dict get $rows $y]
+        foreach sites {2 3 4 5 6 7 8 9 10 11 12} {
+            set directions [expr {$rows_off == 0 ? [list $away] : [list $away [expr {-$away}]]}]
+            foreach direction $directions {
+                set x [expr {[$box xMin] + $direction * $sites * $site_width}]
+                lappend slots [list [expr {abs($sites * $site_width) + abs($rows_off) * $height}] $x $y $orient]
+            }
+        }
+    }
+    return [lmap slot [lsort -integer -index 0 $slots] {lrange $slot 1 end}]
+}
+
+# Moves the signal cells of trunk markers; returns the markers left
+proc move_cells_off_trunk {records} {
+    global site_width
+    lassign [row_spans] spans padded
+    set left {}
+    set moved {}
+    foreach record $records {
+        lassign $record nets box
+        lassign $box bx0 by0 bx1 by1
+        set cx [expr {($bx0 + $bx1) / 2}]
+        set cy [expr {($by0 + $by1) / 2}]
+        set trunk_nets  {}
+        set signal_nets {}
+        foreach net $nets {
+            if {[is_fixed_trunk $net]} {
+                lappend trunk_nets $net
+            } else {
+                lappend signal_nets $net
+            }
+        }
+        if {[llength $trunk_nets] != 1 || [llength $signal_nets] == 0} {
+            lappend left $record
+            continue
+        }
+        lassign [nearest_cell [lindex $trunk_nets 0] $cx $cy] trunk_cell trunk_distance
+        set cell ""
+        set cell_distance 1e30
+        foreach net $signal_nets {
+            lassign [nearest_cell $net $cx $cy] candidate distance
+            if {$distance < $cell_distance} {
+                set cell $candidate
+                set cell_distance $distance
+            }
+        }
+        if {$cell ne "" && [dict exists $moved [$cell getName]]} {
+            # Another marker at the same pin has moved the cell already.
+            continue
+        }
+        if {$cell eq "" || $trunk_cell eq "" || $cell_distance > 500 || $trunk_distance > 3000 ||
+            [$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] isBlock]} {
+            lappend left $record
+            continue
+        }
+        set box   [$cell getBBox]
+        set tbox  [$trunk_cell getBBox]
+        set away  [expr {[$box xMin] + [$box xMax] < [$tbox xMin] + [$tbox xMax] ? -1 : 1}]
+        set pad   [expr {[dict exists $padded [[$cell getMaster] getName]] ? $site_width : 0}]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set done  0
+        foreach candidate [cell_slots $box $away] {
+            lassign $candidate x0 y orient
+            set x1 [expr {$x0 + $width}]
+            # One free site beyond the padding on both sides, so that the cell
+            # abuts no other cell where it goes.
+            if {[span_is_free $spans $y [expr {$x0 - $pad - $site_width}] [expr {$x1 + $pad + $site_width}] [$cell getName]] &&
+                [span_in_row $y $x0 $x1] && [span_off_macros $y $x0 $x1 [expr {$y + [$box getDY]}]]} {
+                set old_y [$box yMin]
+                $cell setOrient $orient
+                $cell setLocation $x0 $y
+                set row [dict get $spans $old_y]
+                set index [lsearch -index 2 -exact $row [$cell getName]]
+                dict set spans $old_y [lreplace $row $index $index]
+                dict lappend spans $y [list [expr {$x0 - $pad}] [expr {$x1 + $pad}] [$cell getName]]
+                dict set moved [$cell getName] [list [expr {$x0 - [$box xMin]}] [expr {$y - $old_y}]]
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            lappend left $record
+        }
+    }
+    puts "ECO signal cells moved off trunk cells: [dict size $moved] ([join [lrange [dict keys $moved] 0 9] {, }])"
+    return $left
+}
+
+# The trunk nets of the given markers are set ROUTED, so that the router can
+# mend them.
+proc release_trunk_nets {records} {
+    set released {}
+    foreach record $records {
+        foreach net [lindex $record 0] {
+            if {[is_fixed_trunk $net]} {
+                set_wire_type $net ROUTED
+                dict set released [$net getName] 1
+            }
+        }
+    }
+    return [dict size $released]
+}
+
 if {$eco_round == 0} {
     set stage_start $eco_start
 } elseif {$eco_phase eq "route"} {
@@ -382,6 +624,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use sky130_fd_sc_hd__probec_*
 source [file join [file dirname [info script]] wires.tcl]
 set trunk_rule [[block] findNonDefaultRule clock_2cut]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 
 if {$eco_round == 0} {
     #------------------------------------------------------------------------------
@@ -395,49 +638,12 @@ if {$eco_round == 0} {
     puts "ECO start antenna_nets [check_antennas]"
     report_step parasitics
 
-    #------------------------------------------------------------------------------
-    # Trunk nets in the start's markers
-    #------------------------------------------------------------------------------
-    # The route_clock stage fixes the clock trunk's wires, so the detailed router
-    # routes the signal nets around them. Where a signal net's pin access meets a
-    # trunk net's own pin access, the route stage ends with a marker that it
-    # cannot clear (42 markers, each between a trunk net and a signal net on
-    # met1, in the route of run r14). The trunk nets that the start's marker
-    # report names are set ROUTED again, so that the router can mend them too.
-    set eco_markers $::env(ECO_MARKERS)
-    if {![file exists $eco_markers]} {
-        flow_error "no marker report $eco_markers for the ECO's start"
-    }
-    set marker_nets {}
-    set report [open $eco_markers]
-    foreach line [split [read $report] "\n"] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            # Split on blanks, not as a Tcl list, which would drop the escapes
-            # of names such as g_lane\[5\].u_lane.level_new\[7\].
-            foreach source [regexp -all -inline {\S+} $sources] {
-                if {[regexp {^net:(.*)$} $source -> name]} {
-                    dict set marker_nets $name 1
-                }
-            }
-        }
-    }
-    close $report
-    set released 0
-    foreach name [dict keys $marker_nets] {
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} {
-            flow_error "the marker report names net $name, which is not in the database"
-        }
-        if {[$net getNonDefaultRule] eq $trunk_rule && [wire_type $net] eq "FIXED"} {
-            set_wire_type $net ROUTED
-            incr released
-        }
-    }
-    puts "ECO trunk nets in markers set ROUTED: $released"
-
+    set start_markers [marker_records $::env(ECO_MARKERS)]
     remove_fillers
     set before  [signal_net_pins]
     set masters [cell_masters]
+    set markers_left [move_cells_off_trunk $start_markers]
+    puts "ECO trunk nets in markers set ROUTED: [release_trunk_nets $markers_left]"
 
     #------------------------------------------------------------------------------
     # Change
@@ -486,6 +692,9 @@ if {$eco_phase eq "route"} {
     global_connect
     # The router also works on the markers left by the route stage, so it is
     # capped like that stage.
+    # The repair session reads this round's markers, so no older report may
+    # stand in for it.
+    file delete $round_prefix.drc.rpt
     detailed_route_again_on_access $round_prefix.drc.rpt
     report_step detailed_route_$eco_round
 
@@ -536,6 +745,8 @@ if {($antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $setup_wns >= 0 
 remove_fillers
 set before  [signal_net_pins]
 set masters [cell_masters]
+# Trunk nets in this round's markers are released for the next route.
+puts "ECO round $eco_round trunk nets in markers set ROUTED: [release_trunk_nets [marker_records $round_prefix.drc.rpt]]"
 if {!$antenna_only} {
     upsize_slew_drivers 0.9
 }
