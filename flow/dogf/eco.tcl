@@ -376,14 +376,14 @@ proc upsize_slew_drivers {slew_share} {
 # cell's input, the trunk's pin access on met1 leaves the signal pin no access
 # of its own, and the route stage ends with a marker that it cannot clear (42
 # markers, each between a trunk net and a signal net on met1, in the routes of
-# runs r14, r17 and r18; every one read in run r18 B lay between the right-hand
-# pin of a signal cell and the abutting trunk cell or diode). A trunk net that
-# the router may mend (ROUTED) is routed again with met1 and met2 well away
-# from its pins: in run r17 K the 28 trunk nets so released carried 233.8 um
-# of trunk wire below met3. So the signal cell of such a marker is moved away
+# runs r14, r17 and r18; the four read in run r18 B each lay between a signal
+# cell's pin and the trunk cell or diode that it abuts). A trunk net that the
+# router may mend (ROUTED) is routed again with met1 and met2 well away from
+# its pins: in run r17 K the 28 trunk nets so released carried 233.8 um of
+# trunk wire below met3. So the signal cell of such a marker is moved away
 # from the trunk cell instead, to the nearest free place within twelve sites
-# and two rows, and its nets are routed again. Only the trunk nets of markers that
-# no move clears are released to the router.
+# and two rows, and its nets are routed again. Only the trunk nets of markers
+# that no move clears are released to the router.
 proc marker_records {report_file} {
     if {![file exists $report_file]} {
         flow_error "no marker report $report_file"
