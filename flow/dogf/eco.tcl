@@ -149,6 +149,54 @@ proc legalise_changed_cells {masters} {
 # _29737_/S0). The wires of every signal net on the named pin's cell are
 # destroyed, so that the router builds them again with new access, and the
 # route is started again, at most five times. Any other error stops the stage.
+# Guides on li1, met1 and met2 over the global route cells of a net's pins,
+# for each net with two pins or more that has neither guides nor a wire
+proc guide_unguided_nets {} {
+    set tech  [[ord::get_db] getTech]
+    set grid  [[block] getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set die   [[block] getDieArea]
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ||
+            [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ||
+            [llength [$net getGuides]] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend boxes [$bpin getBBox]
+            }
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+        # Out to the cell grid's lines
+        set gx0 [$die xMin]
+        foreach x $xs { if {$x <= $x0} { set gx0 $x } }
+        set gy0 [$die yMin]
+        foreach y $ys { if {$y <= $y0} { set gy0 $y } }
+        set gx1 [$die xMax]
+        foreach x [lreverse $xs] { if {$x >= $x1} { set gx1 $x } }
+        set gy1 [$die yMax]
+        foreach y [lreverse $ys] { if {$y >= $y1} { set gy1 $y } }
+        set box [odb::Rect]
+        $box init $gx0 $gy0 $gx1 $gy1
+        foreach {layer via_layer to_term} {li1 met1 1 met1 li1 0 met2 met1 0} {
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0]
+            $guide setIsConnectedToTerm $to_term
+        }
+        incr count
+    }
+    return $count
+}
+
 proc detailed_route_again_on_access {drc_report} {
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
         set log ""
@@ -692,6 +740,13 @@ if {$eco_phase eq "route"} {
     global_connect
     # The router also works on the markers left by the route stage, so it is
     # capped like that stage.
+    # A new net whose pins lie in neighbouring global route cells can come
+    # out of the incremental global route without guides, and the detailed
+    # router then leaves it without a wire (in run r19 D the clock buffer
+    # that the change puts beside a far register, eco_clknet_0, whose cells
+    # stand one above the other). Such a net gets guides over its pins'
+    # cells on li1, met1 and met2.
+    puts "ECO round $eco_round nets given guides: [guide_unguided_nets]"
     # The repair session reads this round's markers, so no older report may
     # stand in for it.
     file delete $round_prefix.drc.rpt
