@@ -166,7 +166,7 @@ through `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-checks, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, reset check, flow through placement with the floorplan check, scan shift check, pin order regenerated and compared, `signoff run --early` |
+| `make -j3 -O ci` | the test command (three jobs side by side; `.ci/run` runs it): model self-checks, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, reset check, flow through placement with the floorplan check, scan shift check, pin order regenerated and compared, `signoff run --early` |
 | `make place`, `make cts`, `make global_route`, `make route_clock`, `make route`, `make eco`, `make final`, `make gds` | flow stages, saved under `build/flow/`; the final stage reads the ECO's database |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF per corner and SDC per mode in `build/flow/handoff/` |
 | `make release-views`, `make check-liberty`, `make check-lef`, `make pin-order` | committed views in `views/`, their checks, and doc/pin_order.rst |
