@@ -208,8 +208,13 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	env $$eco ECO_ROUND=0 $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_0.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/eco_0.log; exit 1; }; \
 	for round in 1 2 3 4 5; do \
-	  env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/eco_$${round}_route.log; exit 1; }; \
+	  for attempt in 1 2 3 4 5; do \
+	    env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route_$$attempt.log 2>&1 \
+	      || { tail -30 $(LOG_DIR)/eco_$${round}_route_$$attempt.log; exit 1; }; \
+	    test "$$(cat $(FLOW_DIR)/eco.round.status)" = reroute || break; \
+	  done; \
+	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = routed \
+	    || { echo "eco: round $$round's route stopped on pins without access five times"; exit 1; }; \
 	  PARASITICS_DB=$(FLOW_DIR)/eco.routed$$round.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_$${round}_parasitics.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/eco_$${round}_parasitics.log; exit 1; }; \
 	  env $$eco ECO_ROUND=$$round ECO_PHASE=repair $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_repair.log 2>&1 \

@@ -197,35 +197,40 @@ proc guide_unguided_nets {} {
     return $count
 }
 
-proc detailed_route_again_on_access {drc_report} {
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        set log ""
-        set route [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]
-        if {![catch {tee -variable log $route} message]} {
-            return
-        }
-        if {$message ne "DRT-1231" ||
-            ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
-            error "detailed route stopped: $message"
-        }
-        set inst [[block] findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "detailed route stopped at pin $inst_name/$pin_name of no cell in the database"
-        }
-        set destroyed 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        puts "ECO route attempt $attempt stopped at pin $inst_name/$pin_name (DRT-1231): wires of $destroyed nets destroyed"
-        if {$destroyed == 0} {
-            error "detailed route stopped at pin $inst_name/$pin_name, whose cell has no routed net to take away"
+# A detailed route that stops on a pin without an access point (DRT-1231)
+# takes away the wires of that pin's cell and returns the pin; it returns ""
+# once the route has run to its end. The caller saves the database and
+# routes again in a new session: in run r19 D a second detailed route in the
+# same session, after DRT-1231 at u_resolve.cluster_map[198]'s RESET_B, began
+# from 7,847 violations and ended at 2,526, while a new session on the same
+# database passed the pin access.
+proc detailed_route_or_access_stop {drc_report} {
+    set log ""
+    set route [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]
+    if {![catch {tee -variable log $route} message]} {
+        return ""
+    }
+    if {$message ne "DRT-1231" ||
+        ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+        error "detailed route stopped: $message"
+    }
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "detailed route stopped at pin $inst_name/$pin_name of no cell in the database"
+    }
+    set destroyed 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
     }
-    error "detailed route stopped with DRT-1231 five times"
+    puts "ECO route stopped at pin $inst_name/$pin_name (DRT-1231): wires of $destroyed nets destroyed"
+    if {$destroyed == 0} {
+        error "detailed route stopped at pin $inst_name/$pin_name, whose cell has no routed net to take away"
+    }
+    return $inst_name/$pin_name
 }
 
 #------------------------------------------------------------------------------
@@ -750,8 +755,19 @@ if {$eco_phase eq "route"} {
     # The repair session reads this round's markers, so no older report may
     # stand in for it.
     file delete $round_prefix.drc.rpt
-    detailed_route_again_on_access $round_prefix.drc.rpt
+    set access_stop [detailed_route_or_access_stop $round_prefix.drc.rpt]
     report_step detailed_route_$eco_round
+    if {$access_stop ne ""} {
+        # The round's start, without its fillers, is saved with the stopped
+        # cell's wires taken away, and the Makefile routes it again in a new
+        # session (status reroute, at most five times a round).
+        remove_fillers
+        save_stage $round_prefix.round$eco_round.odb
+        puts $status reroute
+        close $status
+        report_step save
+        exit
+    }
 
     # Every net with two pins or more must have a wire once the round has
     # routed.
