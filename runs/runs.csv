@@ -56,3 +56,6 @@ r17_eco_O,(local),eco,-0.620,-44.185,-0.111,,,,launch gate copies fed from captu
 r17_eco_P,817a70f,final,-0.323,-9.846,0.081,,0,665148,routed-slew sizing with K skew; signoff FAIL antenna (1 net) electrical (stale row only) rebuilt (passes with P views); open slack; slew 0 pins; trunk below met3 2472 um; runs/signoff.csv
 r18_B1,dc1cf41,route_clock,,,,,,,trunk jumpers on the trunk's global route (GRT found 0 violations) and the global route stage's 232 trunk diodes taken out; 48 trunk nets over the met3 limit after the trunk route (19 with the diodes); stopped early in the route stage
 r18_B,4b99836,final,-0.323,-9.846,0.081,,0,665150,clean clone's build to global_route (8 threads) then route/ECO/signoff on 14 threads; ECO antenna-only round 4 plus round 5; signoff FAIL antenna (stale pending row only; passes with the row removed) open slack; trunk below met3 2472 um; runs/signoff.csv
+r19_T,b80b1fc,route_clock,,,,,,,clock-stage trunk diodes on r18 B's clock database then the trunk routed alone: 1 trunk net over the antenna rule (r18 B: 19); trunk below met3 0 um
+r19_S,737f3c0,route,,,,,398,,SRAM top and bottom edge nets routed alone on r18 B's global route: reserved blockages 0.3 um from the macro edge 398 markers (met4 spacing to the blockages); 3 um 0 markers
+r19_D,d61b552,eco_round1,-0.436,-17.314,0.079,,,,clock-stage trunk diodes and ECO cell moves at trunk markers: route_clock trunk antenna nets 2 (r18 B 19); route markers 29 (42); trunk below met3 after ECO round 1 637.35 um (r18 B 1385.59 at the same point); rounds 2 and 3 stopped on DRT-1231 and the in-session retry left 2526 and 863 markers; stopped by hand

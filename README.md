@@ -27,6 +27,20 @@ manufacturability check fails on the clock trunk's wire below met3.
 `views/` holds run r18 B's LEF and Liberty. `signoff/pending` lists every
 open item.
 
+**The head's flow has not completed a run.** Since r18 B the clock stage
+puts a diode beside each small input on the trunk's long nets, and the ECO
+moves the signal cells of the route's trunk markers instead of releasing
+the trunk nets. Run r19 D ran that flow from the clock stage: the trunk's
+own antenna breaks fell from 19 nets to 2, the route's markers from 42 to
+29, and the trunk wire below met3 after the ECO's first round from
+1,385.59 um (r18 B at the same point) to 637.35 um. From round 2 on, D's
+ECO routes stopped on a register pin without an access point, and the
+retry, a second route in the same session, left 2,526 markers; the retry
+now routes in a session of its own, which routed that round clean (trial
+R2), and run D2 carried D on that way, but had not ended at this commit
+(runs/r19_trunk_diodes.rst). Every figure in the table below is still
+run r18 B's, made by 4b99836's flow.
+
 ## Targets and results
 
 Runs behind the figures:
@@ -48,7 +62,12 @@ Runs behind the figures:
   global route, that build folder in a worktree at 4b99836, then `make route
   THREADS=14`, `make release-views THREADS=14` and `make signoff THREADS=14
   SIGNOFF_ARGS=--record` (runs/r18_antenna_round.rst). runs/signoff.csv
-  holds this run's figures; the head's flow scripts equal 4b99836's.
+  holds this run's figures.
+- **r19 D**: r18 B's build folder, the clock, global route and route_clock
+  stages again at b80b1fc (8 threads), the route and the ECO at d61b552 (14
+  threads), stopped in the ECO's round 3; D2 carried it on from a new
+  round 2 route with 5575f01's ECO; no final database at this commit
+  (runs/r19_trunk_diodes.rst).
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -70,9 +89,9 @@ every figure through an SRAM is an estimate.
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes (met3 antenna breaks at the balancing delay cells on rib nets) or in the route's markers, routed again by the ECO | r18 B, 4b99836 |
+| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes (met3 antenna breaks at the balancing delay cells on rib nets) or in the route's markers, routed again by the ECO; after the ECO's first round: 1,385.59 um in r18 B, 637.35 um in r19 D (useful-skew buffers on gate copy nets and the far register's clock buffer) | r18 B, 4b99836; r19 D, d61b552 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM; 259 of 629 tracks free edge to edge, 258 open in the LEF | r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM, the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r18 B, 4b99836 |
 | Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836 |
 | DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836 |
 | LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836 |
@@ -80,7 +99,7 @@ every figure through an SRAM is an estimate.
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -132,6 +151,17 @@ trunk's own antenna violations were read on the route_clock stage (19 rib
 nets, met3, at the balancing delay cells' small inputs); jumpers on the
 trunk's global route did not reach them and were taken out.
 
+Since run r19 (runs/r19_trunk_diodes.rst): the clock stage abuts a diode
+to each input of less than 2 um2 of gate on trunk nets that span more than
+40 um (896 diodes), which took the trunk's own antenna breaks from 19 nets
+to 2; the ECO's round 0 moves the signal cell of each marker at a fixed
+trunk net to a free place nearby (19 cells in run D), so that no tap net
+was routed again below met3; a net that the incremental global route
+leaves without guides gets guides over its pins before the detailed route;
+a route that stops on a pin without access is routed again in a new
+session.
+CI runs `make ci` with three jobs side by side.
+
 Open (all listed in `signoff/pending`):
 
 - Setup -0.323 ns on 94 labeler endpoints (node_label to pair_label):
@@ -139,13 +169,25 @@ Open (all listed in `signoff/pending`):
   and capture clocks that part high in the tree. Five attempts missed it
   (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
   from the clock tree or the placement.
-- Clock trunk wire below met3: 2,471.91 um, on trunk nets that get diodes
-  (met3 antenna breaks at the balancing delay cells' 0.213 um2 inputs on
-  long rib nets) or that the route's markers name (manufacturability
-  check). The fix read from r18 belongs to the clock stage: a diode abutted
-  to each delay cell on a rib net, or the delay cells kept off the rib nets.
-- Reserved tracks: the SRAM pin stubs lie in reserved tracks that cross an
-  SRAM, which the SRAM's own met4 already occupies.
+- The head's flow has not completed a run. In r19 D the ECO's route
+  stopped on a register pin without an access point (DRT-1231) in rounds 2
+  and 3, and the retry, a second detailed route in the same session, left
+  2,526 and 863 markers. The retry now saves and routes in a session of its
+  own (5575f01), which routed round 2 clean in trial R2; the same pin stops
+  every round's first route session, at about 17 minutes a stop.
+- Clock trunk wire below met3: 2,471.91 um in r18 B's final database. In
+  r19 D after the ECO's first round, 637.35 um remain on nets that the ECO
+  itself changes: clock gate copy nets that its useful-skew buffers turn
+  into trunk nets, and the trunk net that feeds the far register's clock
+  buffer. Both are routed on the signal layers; the ECO needs a global
+  route of its own on met3 and met4 for them, as the route_clock stage
+  has.
+- Reserved tracks: the met4 stubs to the SRAMs' top and bottom edge pins
+  lie in reserved tracks that cross an SRAM. A via from met3 onto such a
+  pin inside the macro does not fit the kit's rules (the via's met3 would
+  stand 0.295 um from the macro's met3 obstruction, against 0.3 um), and
+  with the blockages closed to 0.3 um from the edge the router still left
+  the pins on met4 (398 markers, trial r19 S). Listed miss.
 - Placement by data flow: unit regions and held bank cells missed setup by
   10 to 18 ns at the clock stage (runs/r09_placement_trials.rst); the flow
   keeps timing-driven placement, now at a density of 0.30.
