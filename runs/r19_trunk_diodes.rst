@@ -226,8 +226,22 @@ repair (its own extraction)::
 
 Round 3's first route session stopped on the same pin again (DRT-1231 at
 u_resolve.cluster_map[198]'s RESET_B) and the Makefile's loop started its
-second session. The pin loses its access in every round after the first,
-so its cause lies in what the rounds leave near it; it was not read.
+second session, which routed clean (``Number of violations = 0``, 588 s).
+The pin loses its access in every round after the first, so its cause lies
+in what the rounds leave near it; it was not read. Round 3's repair::
+
+   TIMING round3 setup_wns_ns -0.467 setup_tns_ns -17.281 hold_wns_ns 0.079
+   ECO round 3 antenna_nets 2 slew_pins 14 capacitance_pins 1
+
+(run B after round 3: -0.318 ns.) Trunk wire below met3 on round 3's routed
+database, read as above: 1,572.29 um in 362 shapes. 881.51 um of it lie on
+the two rib nets whose own antenna breaks the route_clock stage had left
+(clkbuf_rib_113_net 635.99 um, clkbuf_rib_44_net 245.52 um, section 2):
+the ECO's diode repair gave them diodes, and the next route routed each
+whole rib net again on the signal layers. The rest: 227.36 um on the gate
+copy nets with useful-skew buffers, 338.98 um on clknet_0_obj_clk_regs, and
+124.44 um on four more rib, spine and tap nets. D2 went on into round 4 and
+was stopped by hand when this record was written.
 
 D's first round's routed database, drawn by flow/dogf/final_picture.tcl:
 
@@ -278,15 +292,18 @@ machine. The last CI run on record (737f3c0, the CI's own machine and its
 7. Open
 =======
 
-* Run D2 had not ended when this record was written (section 5); no
-  final database of the head's flow exists yet, and so no sign-off run.
+* Run D2 was stopped by hand in round 4 (section 5): no final database of
+  the head's flow exists yet, and so no sign-off run.
 * The register pin that loses its access point in every ECO round after
   the first (u_resolve.cluster_map[198]'s RESET_B); each such stop costs a
   route session (about 10 minutes, and 7 more to save).
-* Trunk wire below met3 (section 5): the ECO's own changes to trunk nets
-  (useful-skew buffers on gate copy nets, the far register's clock buffer)
-  are routed on the signal layers; the clock-stage diodes that the global
-  route stage's legalisation moves (39 of 896) are not locked there.
-* Setup at ss, -0.323 ns in run r18 B; run D's ECO was stopped before it
-  could be compared.
+* Trunk wire below met3 (section 5): every trunk net that the ECO changes
+  (diodes on the two rib nets left over from section 2, useful-skew buffers
+  on gate copy nets, the far register's clock buffer) is routed again whole
+  on the signal layers; the ECO needs a global route of its own on met3 and
+  met4 for them. The clock-stage diodes that the global route stage's
+  legalisation moves (39 of 896, one of them behind a leftover rib net) are
+  not locked there.
+* Setup at ss, -0.323 ns in run r18 B; run D2 read -0.467 ns after its
+  third round (r18 B: -0.318 ns), with two rounds left that it did not run.
 * Reserved-track SRAM pin stubs (section 4): a listed miss.

@@ -59,3 +59,4 @@ r18_B,4b99836,final,-0.323,-9.846,0.081,,0,665150,clean clone's build to global_
 r19_T,b80b1fc,route_clock,,,,,,,clock-stage trunk diodes on r18 B's clock database then the trunk routed alone: 1 trunk net over the antenna rule (r18 B: 19); trunk below met3 0 um
 r19_S,737f3c0,route,,,,,398,,SRAM top and bottom edge nets routed alone on r18 B's global route: reserved blockages 0.3 um from the macro edge 398 markers (met4 spacing to the blockages); 3 um 0 markers
 r19_D,d61b552,eco_round1,-0.436,-17.314,0.079,,,,clock-stage trunk diodes and ECO cell moves at trunk markers: route_clock trunk antenna nets 2 (r18 B 19); route markers 29 (42); trunk below met3 after ECO round 1 637.35 um (r18 B 1385.59 at the same point); rounds 2 and 3 stopped on DRT-1231 and the in-session retry left 2526 and 863 markers; stopped by hand
+r19_D2,5575f01,eco_round3,-0.467,-17.281,0.079,,,,run D carried on from a new round-2 route session with the ECO retry in a session of its own: round 3 routed clean after one DRT-1231 stop; trunk below met3 1572.29 um (881.51 on the two rib nets whose leftover trunk antennas took ECO diodes and were routed again whole); stopped by hand in round 4

@@ -37,8 +37,8 @@ own antenna breaks fell from 19 nets to 2, the route's markers from 42 to
 ECO routes stopped on a register pin without an access point, and the
 retry, a second route in the same session, left 2,526 markers; the retry
 now routes in a session of its own, which routed that round clean (trial
-R2), and run D2 carried D on that way, but had not ended at this commit
-(runs/r19_trunk_diodes.rst). Every figure in the table below is still
+R2), and run D2 carried D on that way through round 3 and was stopped by
+hand in round 4 (runs/r19_trunk_diodes.rst). Every figure in the table below is still
 run r18 B's, made by 4b99836's flow.
 
 ## Targets and results
@@ -66,7 +66,7 @@ Runs behind the figures:
 - **r19 D**: r18 B's build folder, the clock, global route and route_clock
   stages again at b80b1fc (8 threads), the route and the ECO at d61b552 (14
   threads), stopped in the ECO's round 3; D2 carried it on from a new
-  round 2 route with 5575f01's ECO; no final database at this commit
+  round 2 route with 5575f01's ECO to round 4, stopped by hand; no final database
   (runs/r19_trunk_diodes.rst).
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
@@ -89,7 +89,7 @@ every figure through an SRAM is an estimate.
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes (met3 antenna breaks at the balancing delay cells on rib nets) or in the route's markers, routed again by the ECO; after the ECO's first round: 1,385.59 um in r18 B, 637.35 um in r19 D (useful-skew buffers on gate copy nets and the far register's clock buffer) | r18 B, 4b99836; r19 D, d61b552 |
+| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes (met3 antenna breaks at the balancing delay cells on rib nets) or in the route's markers, routed again by the ECO; after the ECO's first round: 1,385.59 um in r18 B, 637.35 um in r19 D (useful-skew buffers on gate copy nets and the far register's clock buffer); after round 3 in r19 D2: 1,572.29 um, 881.51 um of it on the two rib nets whose leftover trunk antennas the ECO's diodes repaired | r18 B, 4b99836; r19 D, d61b552; r19 D2, 5575f01 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
 | Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM, the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r18 B, 4b99836 |
 | Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836 |
