@@ -28,6 +28,56 @@ proc report_routed_timing {stage} {
 }
 
 #------------------------------------------------------------------------------
+# Trunk diodes held at their cells
+#------------------------------------------------------------------------------
+# The clock stage abuts a diode to each small input on the trunk's long nets
+# (clock.tcl). In run r19 D this stage's legalisations moved 39 of the 896
+# diodes away from their cells, and one of them, at clkbuf_rib_113's pad,
+# left that rib net with a met3 antenna break after route_clock, which the
+# ECO then repaired with a diode of its own and a whole new route of the
+# rib net below met3 (runs/r19_trunk_diodes.rst). So each diode that abuts
+# the input it guards, and that input's cell, are held FIRM while this
+# stage legalises, and placed again after.
+proc trunk_diode_pairs {} {
+    set pairs {}
+    set diodes 0
+    foreach inst [[block] getInsts] {
+        if {![string match clock_diode_* [$inst getName]]} {
+            continue
+        }
+        incr diodes
+        set net [[$inst findITerm DIODE] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {$cell eq $inst || ![$iterm isInputSignal]} {
+                continue
+            }
+            set cell_box [$cell getBBox]
+            if {[$cell_box yMin] == [$box yMin] &&
+                ([$cell_box xMax] == [$box xMin] || [$cell_box xMin] == [$box xMax])} {
+                lappend pairs [list $inst $cell]
+                break
+            }
+        }
+    }
+    return [list $diodes $pairs]
+}
+
+proc hold_trunk_diodes {status} {
+    lassign [trunk_diode_pairs] diodes pairs
+    foreach pair $pairs {
+        foreach inst $pair {
+            $inst setPlacementStatus $status
+        }
+    }
+    puts "ROUTE trunk diodes abutting their cells: [llength $pairs] of $diodes, set $status"
+}
+
+#------------------------------------------------------------------------------
 # Global route
 #------------------------------------------------------------------------------
 # The layer adjustments are the block's (setup.tcl).
@@ -107,7 +157,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin
 read_constraints $func_sdc
 apply_padding
+hold_trunk_diodes FIRM
 detailed_placement
+hold_trunk_diodes PLACED
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
@@ -126,7 +178,9 @@ apply_padding
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
 apply_padding
+hold_trunk_diodes FIRM
 detailed_placement
+hold_trunk_diodes PLACED
 global_connect
 global_route -end_incremental -allow_congestion
 check_placement -verbose
