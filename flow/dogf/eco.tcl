@@ -80,7 +80,7 @@ proc destroy_changed_wires {before} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    return [llength $changed]
+    return $changed
 }
 
 # The change script calls this once it has made the edits that the global
@@ -197,6 +197,205 @@ proc guide_unguided_nets {} {
     return $count
 }
 
+#------------------------------------------------------------------------------
+# Trunk nets that a change routes again
+#------------------------------------------------------------------------------
+# A trunk net is a clock net that feeds a buffer, an inverter or a cell that
+# is no clock sink, as the manufacturability check (check_manufacturing.tcl)
+# defines it: from the clock ports through buffers, inverters and the clock
+# gates' clock pins; a net whose loads are all clock pins, diodes aside, is a
+# leaf net.
+set eco_cell_kinds {}
+proc eco_cell_kind {master} {
+    global eco_cell_kinds
+    set name [$master getName]
+    if {![dict exists $eco_cell_kinds $name]} {
+        set kind other
+        set cell [sta::find_liberty_cell $name]
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            set kind diode
+        } elseif {$cell eq "NULL" || $cell eq ""} {
+            set kind other
+        } elseif {[sta::liberty_cell_property $cell is_buffer]} {
+            set kind buffer
+        } elseif {[sta::liberty_cell_property $cell is_inverter]} {
+            set kind inverter
+        } else {
+            set ports [$cell liberty_port_iterator]
+            while {[$ports has_next]} {
+                set port [$ports next]
+                if {[sta::liberty_port_property $port is_clock] && ![sta::liberty_port_property $port is_register_clock]} {
+                    set kind gate
+                }
+            }
+            $ports finish
+        }
+        dict set eco_cell_kinds $name $kind
+    }
+    return [dict get $eco_cell_kinds $name]
+}
+
+proc eco_is_clock_pin {iterm} {
+    set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+        return 0
+    }
+    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+    return [expr {$port ne "NULL" && $port ne "" && [sta::liberty_port_property $port is_clock]}]
+}
+
+# Names of the trunk nets, as a dict
+proc trunk_net_names {} {
+    set trunk   {}
+    set visited {}
+    set queue   {}
+    foreach clock {core_clk obj_clk} {
+        set port [[block] findBTerm $clock]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            flow_error "no $clock port net"
+        }
+        lappend queue [$port getNet]
+    }
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set kind [eco_cell_kind [$inst getMaster]]
+            if {$kind eq "diode"} {
+                continue
+            }
+            set clock_pin [eco_is_clock_pin $iterm]
+            if {$kind in {buffer inverter} || !$clock_pin} {
+                set leaf 0
+            }
+            if {$kind in {buffer inverter} || ($kind eq "gate" && $clock_pin)} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+        if {!$leaf} {
+            dict set trunk [$net getName] 1
+        }
+    }
+    return $trunk
+}
+
+# The incremental global route gives a trunk net that a change routes again
+# the signal layers: in run r19 D the gate copy nets that took the change's
+# useful-skew buffers, and so became trunk nets, got guides on met1 and met2
+# only (227.36 um of trunk wire below met3 after the first round), and in D2
+# the two rib nets that took the ECO's diodes were routed again on the signal
+# layers whole (881.51 um). So, once the incremental route has ended, the
+# trunk nets among the nets it routed get the trunk rule and are routed
+# globally again alone, with the layer range narrowed to the clock layers, as
+# the route_clock stage routes the trunk: every other net is held apart from
+# its cell pins and its guides, which are kept aside and restored after. Tried
+# on r19 D's first round, whose seven trunk nets without wires had 22 guides
+# below met3 longer than one global route cell (379.5 um), this took 24 s
+# and left none such: below met3 they kept only their pins' cells. (An
+# incremental route with the layer range narrowed left the guides as they
+# were.)
+proc route_trunk_nets_alone {nets} {
+    global signal_layers clock_layers trunk_rule
+    set trunk   [trunk_net_names]
+    set targets {}
+    foreach net $nets {
+        if {[dict exists $trunk [$net getName]] && [$net getWire] eq "NULL"} {
+            lappend targets $net
+        }
+    }
+    if {![llength $targets]} {
+        return {}
+    }
+    set keep {}
+    foreach net $targets {
+        dict set keep [$net getName] 1
+        if {[$net getNonDefaultRule] ne $trunk_rule} {
+            $net setNonDefaultRule $trunk_rule
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set pins   {}
+    set guides {}
+    set guide_count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep [$net getName]]} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms]} {
+            dict set pins $net $iterms
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+        }
+        set kept {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        if {[llength $kept]} {
+            dict set guides $net $kept
+            incr guide_count [llength $kept]
+        }
+    }
+    set_routing_layers -signal $clock_layers -clock $clock_layers
+    global_route -allow_congestion
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    dict for {net iterms} $pins {
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    }
+    set restored 0
+    set box [odb::Rect]
+    dict for {net kept} $guides {
+        foreach item $kept {
+            lassign $item layer via_layer x0 y0 x1 y1 congested jumper connected
+            $box init $x0 $y0 $x1 $y1
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+            incr restored
+        }
+    }
+    if {$restored != $guide_count} {
+        flow_error "restored $restored guides of $guide_count"
+    }
+    foreach net $targets {
+        if {![llength [$net getGuides]]} {
+            flow_error "trunk net [$net getName] has no guides after its route on the clock layers"
+        }
+    }
+    return [lmap net $targets {$net getName}]
+}
+
+# Runs after each incremental route: the trunk nets among the given nets are
+# routed again on the clock layers, and listed.
+proc report_trunk_reroute {label nets} {
+    set names [route_trunk_nets_alone $nets]
+    puts "ECO $label nets rerouted: [llength $nets], trunk nets among them routed on the clock layers: [llength $names] [lrange $names 0 19]"
+}
+
 # A detailed route that stops on a pin without an access point (DRT-1231)
 # takes away the wires of that pin's cell and returns the pin; it returns ""
 # once the route has run to its end. The caller saves the database and
@@ -230,7 +429,42 @@ proc detailed_route_or_access_stop {drc_report} {
     if {$destroyed == 0} {
         error "detailed route stopped at pin $inst_name/$pin_name, whose cell has no routed net to take away"
     }
+    global access_stop_file
+    set out [open $access_stop_file a]
+    puts $out $inst_name
+    close $out
     return $inst_name/$pin_name
+}
+
+# In run r19 D2 the route of every round from round 2 on stopped on the same
+# pin (u_resolve.cluster_map[198]'s RESET_B), and each time the new session,
+# with that cell's wires taken away, routed clean; each stop cost a route's
+# first passes, about 17 minutes. Why the pin loses its access point was not
+# found. So the cells of the stops so far in the stage (listed in the
+# access stop file) have their wires taken away before each later route.
+proc clear_access_stop_cells {} {
+    global access_stop_file
+    if {![file exists $access_stop_file]} {
+        return 0
+    }
+    set in [open $access_stop_file]
+    set names [lsort -unique [split [string trim [read $in]] "\n"]]
+    close $in
+    set destroyed 0
+    foreach name $names {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+    }
+    return $destroyed
 }
 
 #------------------------------------------------------------------------------
@@ -706,8 +940,9 @@ if {$eco_round == 0} {
 
     puts "ECO cells new or resized: [legalise_changed_cells $masters]"
     global_connect
-    puts "ECO nets rerouted: [destroy_changed_wires $before]"
+    set rerouted [destroy_changed_wires $before]
     global_route -end_incremental -allow_congestion
+    report_trunk_reroute "round 0" $rerouted
     report_step global_route
 
     save_stage [file rootname $eco_result].round1.odb
@@ -738,8 +973,10 @@ set last_repair_round 4
 set last_round [expr {$last_repair_round + 1}]
 set round_prefix [file rootname $eco_result]
 set status [open $round_prefix.round.status w]
+set access_stop_file $round_prefix.round.access_stops
 
 if {$eco_phase eq "route"} {
+    puts "ECO round $eco_round wires taken away at earlier access stops: [clear_access_stop_cells]"
     filler_placement $fill_masters
     puts "ECO round $eco_round decap fillers changed at npc steps: [swap_npc_fillers $npc_filler_swaps]"
     global_connect
@@ -857,8 +1094,9 @@ global_connect
 open_incremental_route $before
 if {$antenna_only} {
     puts "ECO round $eco_round antenna-only repair: no timing or design-rule repair"
-    puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
+    set rerouted [destroy_changed_wires $before]
     global_route -end_incremental -allow_congestion
+    report_trunk_reroute "round $eco_round" $rerouted
     save_stage $round_prefix.round[expr {$eco_round + 1}].odb
     puts $status again
     close $status
@@ -876,8 +1114,9 @@ repair_timing -hold -hold_margin 0.08
 read_constraints $func_sdc
 puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $masters]"
 global_connect
-puts "ECO round $eco_round nets rerouted: [destroy_changed_wires $before]"
+set rerouted [destroy_changed_wires $before]
 global_route -end_incremental -allow_congestion
+report_trunk_reroute "round $eco_round" $rerouted
 save_stage $round_prefix.round[expr {$eco_round + 1}].odb
 puts $status again
 close $status
