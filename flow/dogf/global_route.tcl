@@ -36,8 +36,10 @@ proc report_routed_timing {stage} {
 # left that rib net with a met3 antenna break after route_clock, which the
 # ECO then repaired with a diode of its own and a whole new route of the
 # rib net below met3 (runs/r19_trunk_diodes.rst). So each diode that abuts
-# the input it guards, and that input's cell, are held FIRM while this
-# stage legalises, and placed again after.
+# the input it guards, and that input's cell, are held FIRM from the timing
+# repair's legalisation to the antenna repair's, since the antenna repair
+# legalises its own diodes too (30 of the pairs came apart there in a trial
+# that held them for each detailed_placement alone), and placed again after.
 proc trunk_diode_pairs {} {
     set pairs {}
     set diodes 0
@@ -159,7 +161,6 @@ read_constraints $func_sdc
 apply_padding
 hold_trunk_diodes FIRM
 detailed_placement
-hold_trunk_diodes PLACED
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
@@ -178,7 +179,6 @@ apply_padding
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
 apply_padding
-hold_trunk_diodes FIRM
 detailed_placement
 hold_trunk_diodes PLACED
 global_connect
