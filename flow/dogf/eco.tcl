@@ -599,6 +599,7 @@ proc driver_sizes {master_name} {
 proc upsize_slew_drivers {slew_share} {
     set resized {}
     set left {}
+    set over {}
     dict for {name limit} [slew_check_pins] {
         set pin [lindex [get_pins -quiet [string map {[ \\[ ] \\]} $name]] 0]
         if {$pin eq ""} {
@@ -646,13 +647,94 @@ proc upsize_slew_drivers {slew_share} {
             lappend resized [format "%s %.3f>%.3f (%s %s>%s)" $name $slew $best [$driver getName] \
                 [string map {sky130_fd_sc_hd__ ""} $original] [string map {sky130_fd_sc_hd__ ""} $kept]]
         }
+        if {$best > $slew_share * $limit && [$dbnet getSigType] ne "CLOCK" && ![string match *clk* $kept]} {
+            dict lappend over [$dbnet getName] [list [sta::sta_to_db_pin $pin] [get_property $pin direction]]
+        }
     }
     puts "ECO routed slew drivers sized up: [llength $resized]"
     foreach line $resized {
         puts "ECO routed slew $line"
     }
     puts "ECO routed slew pins left: [llength $left] $left"
+    puts "ECO routed slew buffers: [buffer_slew_nets $over]"
     return [llength $resized]
+}
+
+# A pin that no size of its driver brings within the share gets a buffer:
+# in run r20 F the rounds left 12 to 15 slew pins, at a222oi_1 outputs (the
+# kit has no larger a222oi) driving routed nets of 0.75 to 0.81 ns, and at
+# a buf_16's far load behind a long wire (0.872 ns), which the slew repair
+# after it did not see on its placement estimates. Where the driver's own
+# output is over, the buffer stands at the driver and takes every load;
+# where only loads are, it stands at their centre and takes those loads.
+# The buffer is built in the database, as the change's clock buffers are
+# (insert_buffer with one load pin stopped run r14's session).
+set slew_buffer_master sky130_fd_sc_hd__buf_6
+proc buffer_slew_nets {over} {
+    global slew_buffer_master eco_round
+    set master [[ord::get_db] findMaster $slew_buffer_master]
+    set count 0
+    set names {}
+    dict for {net_name pins} $over {
+        set net [[block] findNet $net_name]
+        set driver_over 0
+        set loads {}
+        foreach item $pins {
+            lassign $item iterm direction
+            if {$direction eq "output"} {
+                set driver_over 1
+            } elseif {$iterm ne "NULL"} {
+                lappend loads $iterm
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]]} {
+            continue
+        }
+        if {$driver_over} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            lassign [[$driver getInst] getLocation] x y
+        } else {
+            set x 0
+            set y 0
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] lx ly
+                incr x $lx
+                incr y $ly
+            }
+            if {[llength $loads]} {
+                set x [expr {round($x / double([llength $loads]))}]
+                set y [expr {round($y / double([llength $loads]))}]
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set index "${eco_round}_$count"
+        set buffer [odb::dbInst_create [block] $master eco_slewbuf_$index]
+        set new_net [odb::dbNet_create [block] eco_slewnet_$index]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend names "$net_name ([llength $loads] loads[expr {$driver_over ? ", at the driver" : ""}])"
+        incr count
+    }
+    return "$count $names"
 }
 
 #------------------------------------------------------------------------------
