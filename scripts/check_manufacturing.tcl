@@ -129,97 +129,11 @@ proc wire_shapes {wire} {
 # only the access stack to one of its own instance pins: li1, met1 and met2
 # pieces and mcon, via and via2 cuts that lie wholly within 1 um of the pin's
 # shapes. A trunk net without wires fails, so the item fails before routing.
-set cell_kinds {}
-proc cell_kind {master} {
-    global cell_kinds
-    set name [$master getName]
-    if {![dict exists $cell_kinds $name]} {
-        set kind other
-        set cell [sta::find_liberty_cell $name]
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set kind diode
-        } elseif {$cell eq "NULL" || $cell eq ""} {
-            set kind other
-        } elseif {[sta::liberty_cell_property $cell is_buffer]} {
-            set kind buffer
-        } elseif {[sta::liberty_cell_property $cell is_inverter]} {
-            set kind inverter
-        } else {
-            set ports [$cell liberty_port_iterator]
-            while {[$ports has_next]} {
-                set port [$ports next]
-                if {[sta::liberty_port_property $port is_clock] && ![sta::liberty_port_property $port is_register_clock]} {
-                    set kind gate
-                }
-            }
-            $ports finish
-        }
-        dict set cell_kinds $name $kind
-    }
-    return [dict get $cell_kinds $name]
-}
+source flow/lib/clock_cells.tcl
 
-proc is_clock_pin {iterm} {
-    set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
-    if {$cell eq "NULL" || $cell eq ""} {
-        return 0
-    }
-    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
-    return [expr {$port ne "NULL" && $port ne "" && [sta::liberty_port_property $port is_clock]}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-set trunk_nets {}
-set leaf_nets  0
-set visited    {}
-foreach clock {core_clk obj_clk} {
-    set port [[block] findBTerm $clock]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        result clock.trunk 0 "no $clock port net"
-        continue
-    }
-    set queue [list [$port getNet]]
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $visited [$net getName]]} {
-            continue
-        }
-        dict set visited [$net getName] 1
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set kind [cell_kind [$inst getMaster]]
-            if {$kind eq "diode"} {
-                continue
-            }
-            if {$kind in {buffer inverter} || ![is_clock_pin $iterm]} {
-                set leaf 0
-            }
-            if {$kind in {buffer inverter} || ($kind eq "gate" && [is_clock_pin $iterm])} {
-                set next [output_net $inst]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
-            }
-        }
-        if {$leaf} {
-            incr leaf_nets
-        } else {
-            dict set trunk_nets [$net getName] [list $net $clock]
-        }
-    }
+lassign [clock_trunk_nets {core_clk obj_clk}] trunk_nets leaf_nets missing_clocks
+foreach clock $missing_clocks {
+    result clock.trunk 0 "no $clock port net"
 }
 
 set unrouted  {}

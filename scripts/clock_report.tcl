@@ -82,53 +82,8 @@ if {[catch {read_sdc $func_sdc} message]} {
 #------------------------------------------------------------------------------
 # Sinks are the register clock pins of flops, latches and SRAMs. A clock gate
 # is no sink: the tree is followed through it into the registers it gates.
-set cell_kinds {}
-proc cell_kind {master} {
-    global cell_kinds
-    set name [$master getName]
-    if {![dict exists $cell_kinds $name]} {
-        set kind other
-        set cell [sta::find_liberty_cell $name]
-        if {$cell eq "NULL" || $cell eq ""} {
-            set kind other
-        } elseif {[sta::liberty_cell_property $cell is_buffer]} {
-            set kind buffer
-        } elseif {[sta::liberty_cell_property $cell is_inverter]} {
-            set kind inverter
-        } else {
-            set ports [$cell liberty_port_iterator]
-            while {[$ports has_next]} {
-                set port [$ports next]
-                if {[sta::liberty_port_property $port is_register_clock]} {
-                    set kind register
-                } elseif {[sta::liberty_port_property $port is_clock]} {
-                    set kind gate
-                }
-            }
-            $ports finish
-        }
-        dict set cell_kinds $name $kind
-    }
-    return [dict get $cell_kinds $name]
-}
+source flow/lib/clock_cells.tcl
 
-proc port_property {iterm property} {
-    set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
-    if {$cell eq "NULL" || $cell eq ""} {
-        return 0
-    }
-    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
-    return [expr {$port ne "NULL" && $port ne "" && [sta::liberty_port_property $port $property]}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
 
 # Clock pin latency of the source's rising edge, from the late or early
 # arrival. An odd number of inverters turns that edge into a fall at the pin.
@@ -162,7 +117,7 @@ foreach clock {core_clk obj_clk} {
                 continue
             }
             set inst [$iterm getInst]
-            set kind [cell_kind [$inst getMaster]]
+            set kind [clock_cell_kind [$inst getMaster]]
             # An antenna diode on the port net is no clock pin.
             if {$net eq $root && $kind ni {buffer inverter} &&
                 [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
@@ -170,17 +125,17 @@ foreach clock {core_clk obj_clk} {
             }
             if {$kind in {buffer inverter}} {
                 dict incr counts buffers
-                set next [output_net $inst]
+                set next [clock_output_net $inst]
                 if {$next ne "NULL"} {
                     lappend queue $next [expr {$inverted ^ ($kind eq "inverter")}]
                 }
-            } elseif {$kind eq "gate" && [port_property $iterm is_clock]} {
+            } elseif {$kind eq "gate" && [clock_port_property $iterm is_clock]} {
                 dict incr counts gates
-                set next [output_net $inst]
+                set next [clock_output_net $inst]
                 if {$next ne "NULL"} {
                     lappend queue $next $inverted
                 }
-            } elseif {[port_property $iterm is_register_clock]} {
+            } elseif {[clock_port_property $iterm is_register_clock]} {
                 lappend sinks $iterm $inverted
             }
         }
@@ -261,7 +216,7 @@ proc port_registers {ports} {
 
 proc clock_pin {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [port_property $iterm is_clock]} {
+        if {[$iterm getIoType] eq "INPUT" && [clock_port_property $iterm is_clock]} {
             return $iterm
         }
     }
@@ -285,7 +240,7 @@ foreach {port clock} {meas_data core_clk meas_valid core_clk meas_ready core_clk
         set iterm [clock_pin $inst]
         if {$iterm ne "NULL"} {
             lappend values [latency $iterm max 0]
-            incr gates [expr {[cell_kind [$inst getMaster]] eq "gate"}]
+            incr gates [expr {[clock_cell_kind [$inst getMaster]] eq "gate"}]
         }
     }
     if {![llength $values]} {

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] .. lib clock_cells.tcl]
 
 # An ECO names its database and its change script; both are given on the
 # command line, so that the frozen design's own scripts stay as they are.
@@ -201,93 +202,13 @@ proc guide_unguided_nets {} {
 # Trunk nets that a change routes again
 #------------------------------------------------------------------------------
 # A trunk net is a clock net that feeds a buffer, an inverter or a cell that
-# is no clock sink, as the manufacturability check (check_manufacturing.tcl)
-# defines it: from the clock ports through buffers, inverters and the clock
-# gates' clock pins; a net whose loads are all clock pins, diodes aside, is a
-# leaf net.
-set eco_cell_kinds {}
-proc eco_cell_kind {master} {
-    global eco_cell_kinds
-    set name [$master getName]
-    if {![dict exists $eco_cell_kinds $name]} {
-        set kind other
-        set cell [sta::find_liberty_cell $name]
-        if {[$master getType] eq "CORE_ANTENNACELL"} {
-            set kind diode
-        } elseif {$cell eq "NULL" || $cell eq ""} {
-            set kind other
-        } elseif {[sta::liberty_cell_property $cell is_buffer]} {
-            set kind buffer
-        } elseif {[sta::liberty_cell_property $cell is_inverter]} {
-            set kind inverter
-        } else {
-            set ports [$cell liberty_port_iterator]
-            while {[$ports has_next]} {
-                set port [$ports next]
-                if {[sta::liberty_port_property $port is_clock] && ![sta::liberty_port_property $port is_register_clock]} {
-                    set kind gate
-                }
-            }
-            $ports finish
-        }
-        dict set eco_cell_kinds $name $kind
-    }
-    return [dict get $eco_cell_kinds $name]
-}
-
-proc eco_is_clock_pin {iterm} {
-    set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
-    if {$cell eq "NULL" || $cell eq ""} {
-        return 0
-    }
-    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
-    return [expr {$port ne "NULL" && $port ne "" && [sta::liberty_port_property $port is_clock]}]
-}
-
-# Names of the trunk nets, as a dict
+# is no clock sink, as the manufacturability check defines it (the two share
+# clock_trunk_nets in flow/lib/clock_cells.tcl).
+# Names of the trunk nets, as a dict (clock_cells.tcl)
 proc trunk_net_names {} {
-    set trunk   {}
-    set visited {}
-    set queue   {}
-    foreach clock {core_clk obj_clk} {
-        set port [[block] findBTerm $clock]
-        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-            flow_error "no $clock port net"
-        }
-        lappend queue [$port getNet]
-    }
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $visited [$net getName]]} {
-            continue
-        }
-        dict set visited [$net getName] 1
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set kind [eco_cell_kind [$inst getMaster]]
-            if {$kind eq "diode"} {
-                continue
-            }
-            set clock_pin [eco_is_clock_pin $iterm]
-            if {$kind in {buffer inverter} || !$clock_pin} {
-                set leaf 0
-            }
-            if {$kind in {buffer inverter} || ($kind eq "gate" && $clock_pin)} {
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-        if {!$leaf} {
-            dict set trunk [$net getName] 1
-        }
+    lassign [clock_trunk_nets {core_clk obj_clk}] trunk leaves missing
+    if {[llength $missing]} {
+        flow_error "no port net for $missing"
     }
     return $trunk
 }
@@ -329,58 +250,11 @@ proc route_trunk_nets_alone {nets} {
             odb::dbGuide_destroy $guide
         }
     }
-    set pins   {}
-    set guides {}
-    set guide_count 0
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep [$net getName]]} {
-            continue
-        }
-        set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            dict set pins $net $iterms
-            foreach iterm $iterms {
-                $iterm disconnect
-            }
-        }
-        set kept {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend kept [list [$guide getLayer] [$guide getViaLayer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        if {[llength $kept]} {
-            dict set guides $net $kept
-            incr guide_count [llength $kept]
-        }
-    }
+    set held [hold_nets_apart $keep]
     set_routing_layers -signal $clock_layers -clock $clock_layers
     global_route -allow_congestion
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    dict for {net iterms} $pins {
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-    }
-    set restored 0
-    set box [odb::Rect]
-    dict for {net kept} $guides {
-        foreach item $kept {
-            lassign $item layer via_layer x0 y0 x1 y1 congested jumper connected
-            $box init $x0 $y0 $x1 $y1
-            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $connected
-            incr restored
-        }
-    }
-    if {$restored != $guide_count} {
-        flow_error "restored $restored guides of $guide_count"
-    }
+    restore_held_nets $held
     foreach net $targets {
         if {![llength [$net getGuides]]} {
             flow_error "trunk net [$net getName] has no guides after its route on the clock layers"
@@ -656,8 +530,45 @@ proc upsize_slew_drivers {slew_share} {
         puts "ECO routed slew $line"
     }
     puts "ECO routed slew pins left: [llength $left] $left"
-    puts "ECO routed slew buffers: [buffer_slew_nets $over]"
+    # Drivers over their capacitance limit on the routed parasitics take a
+    # buffer at their pin too: in run r20 F the moment table's dout1[4]
+    # drove 42.28 fF (limit 27.56 fF) through the whole ECO, an SRAM output
+    # that no sizing reaches.
+    set text ""
+    tee -quiet -variable text {report_check_types -max_capacitance -violators}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [lindex [get_pins -quiet [string map {[ \\[ ] \\]} $name]] 0]
+            if {$pin eq ""} {
+                set pin [lindex [get_pins -quiet $name] 0]
+            }
+            if {$pin eq "" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set dbnet [[block] findNet [string map {[ \\[ ] \\]} [get_full_name [get_nets -of_objects $pin]]]]
+            if {$dbnet ne "NULL" && [$dbnet getSigType] ne "CLOCK"} {
+                dict lappend over [$dbnet getName] [list [sta::sta_to_db_pin $pin] output]
+            }
+        }
+    }
+    puts "ECO routed slew and capacitance buffers: [buffer_slew_nets $over]"
     return [llength $resized]
+}
+
+# A buffer of the given master, built in the database at x y, that takes the
+# given load pins from feed_net onto a new net; returns {buffer net}
+proc build_buffer {master inst_name net_name feed_net loads x y} {
+    set buffer  [odb::dbInst_create [block] $master $inst_name]
+    set new_net [odb::dbNet_create [block] $net_name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $new_net]
 }
 
 # A pin that no size of its driver brings within the share gets a buffer:
@@ -703,7 +614,13 @@ proc buffer_slew_nets {over} {
                     lappend loads $iterm
                 }
             }
-            lassign [[$driver getInst] getLocation] x y
+            if {[[[$driver getInst] getMaster] isBlock]} {
+                lassign [$driver getAvgXY] ok x y
+                set x [expr {round($x)}]
+                set y [expr {round($y)}]
+            } else {
+                lassign [[$driver getInst] getLocation] x y
+            }
         } else {
             set x 0
             set y 0
@@ -721,16 +638,7 @@ proc buffer_slew_nets {over} {
             continue
         }
         set index "${eco_round}_$count"
-        set buffer [odb::dbInst_create [block] $master eco_slewbuf_$index]
-        set new_net [odb::dbNet_create [block] eco_slewnet_$index]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $new_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        build_buffer $master eco_slewbuf_$index eco_slewnet_$index $net $loads $x $y
         lappend names "$net_name ([llength $loads] loads[expr {$driver_over ? ", at the driver" : ""}])"
         incr count
     }

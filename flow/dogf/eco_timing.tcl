@@ -182,28 +182,62 @@ foreach net [[block] getNets] {
             set feed_net $leaf_input_net
         }
     }
+    # The far registers, and the antenna diodes on the net that stand as far
+    # from the leaf buffer: a diode that guarded the long wire to a far
+    # register goes with it to its new net. In run r20 F the diode beside
+    # obj_valid's clock pin (ANTENNA_4906, placed by the global route stage)
+    # stayed on the leaf net, which so still ran 520 um to it, and the
+    # leaf's seven clock pins had 176 ps of slew at tt (limit 150 ps).
+    set far_sinks  {}
+    set far_diodes {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
             continue
         }
         lassign [$inst getLocation] sink_x sink_y
         set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu)}]
-        if {$distance > $clock_sink_distance} {
-            # Built in the database: insert_buffer with one load pin stopped
-            # the session with a segmentation fault (run r14's route).
-            set index [llength $clock_sink_buffers]
-            set buffer [odb::dbInst_create [block] $clock_sink_master eco_clkbuf_$index]
-            set sink_net [odb::dbNet_create [block] eco_clknet_$index]
-            $sink_net setSigType CLOCK
-            $iterm disconnect
-            $iterm connect $sink_net
-            [$buffer findITerm A] connect $feed_net
-            [$buffer findITerm X] connect $sink_net
-            $buffer setLocation $sink_x $sink_y
-            $buffer setPlacementStatus PLACED
-            lappend clock_sink_buffers [format "%s/%s (%.0f um, fed from %s)" [$inst getName] [[$iterm getMTerm] getName] $distance [$feed_net getName]]
+        if {$distance <= $clock_sink_distance} {
+            continue
         }
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend far_diodes [list $iterm $sink_x $sink_y]
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend far_sinks [list $iterm $sink_x $sink_y $distance]
+        }
+    }
+    set sink_loads {}
+    foreach sink $far_sinks {
+        dict set sink_loads [lindex $sink 0] [list [lindex $sink 0]]
+    }
+    foreach diode $far_diodes {
+        lassign $diode diode_iterm diode_x diode_y
+        set nearest ""
+        set nearest_distance 1e30
+        foreach sink $far_sinks {
+            lassign $sink sink_iterm sink_x sink_y
+            set distance [expr {abs($sink_x - $diode_x) + abs($sink_y - $diode_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $sink_iterm
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest ne ""} {
+            dict lappend sink_loads $nearest $diode_iterm
+        }
+    }
+    foreach sink $far_sinks {
+        lassign $sink iterm sink_x sink_y distance
+        set inst [$iterm getInst]
+        # Built in the database: insert_buffer with one load pin stopped
+        # the session with a segmentation fault (run r14's route).
+        set index [llength $clock_sink_buffers]
+        set loads [dict get $sink_loads $iterm]
+        lassign [build_buffer $clock_sink_master eco_clkbuf_$index eco_clknet_$index \
+            $feed_net $loads $sink_x $sink_y] buffer sink_net
+        $sink_net setSigType CLOCK
+        lappend clock_sink_buffers [format "%s/%s (%.0f um, fed from %s, %d diodes with it)" [$inst getName] \
+            [[$iterm getMTerm] getName] $distance [$feed_net getName] [expr {[llength $loads] - 1}]]
     }
 }
 puts "ECO clock buffers beside far registers: [llength $clock_sink_buffers] $clock_sink_buffers"

@@ -10,10 +10,9 @@
 # Here the trunk nets are routed alone, globally with the layer range
 # narrowed to met3-met4 and then in detail. Every other signal net is held
 # apart from its cell pins and its global route guides, which are kept aside
-# and restored after the route. (Held as special nets instead, they stopped
-# the router on their guides, DRT-0218, and without guides it crashed
-# writing their pins' access points back.) The trunk wires are then marked
-# FIXED, so that the detailed route stage routes the other nets around them.
+# and restored after the route (hold_nets_apart, wires.tcl). The trunk wires
+# are then marked FIXED, so that the detailed route stage routes the other
+# nets around them.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] wires.tcl]
@@ -30,50 +29,21 @@ if {$rule eq "NULL"} {
     flow_error "no clock_2cut rule in the database"
 }
 set trunk {}
-set held {}
+set keep  {}
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
     if {[$net getNonDefaultRule] eq $rule} {
         lappend trunk $net
-    } else {
-        lappend held $net
+        dict set keep [$net getName] 1
     }
 }
-puts "ROUTE clock trunk nets [llength $trunk], other nets held [llength $held]"
 
-# Cell pins and guides of the held nets, the guides as layer, via layer, box
-# and flags
-set pins {}
-foreach net $held {
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-        dict set pins $net $iterms
-        foreach iterm $iterms {
-            $iterm disconnect
-        }
-    }
-}
-set guides {}
-set guide_count 0
-foreach net $held {
-    set kept {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend kept [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    if {[llength $kept]} {
-        dict set guides $net $kept
-        incr guide_count [llength $kept]
-    }
-}
-puts "ROUTE guides kept aside $guide_count"
+# Cell pins and guides of the other nets are held apart (wires.tcl).
+set held [hold_nets_apart $keep]
+puts "ROUTE clock trunk nets [llength $trunk], other nets held with cell pins [dict size [lindex $held 0]]"
+puts "ROUTE guides kept aside [lindex $held 3]"
 
 # The global route stage left trunk nets with guides on met2 (up to 600 um
 # in run r10), outside the clock layers. The trunk nets are routed globally
@@ -123,29 +93,8 @@ detailed_route \
 set trunk_antennas [check_antennas -report_file $build_dir/reports/antenna_route_clock.rpt]
 puts "ROUTE clock trunk antenna_nets $trunk_antennas"
 
-set connected 0
-dict for {net iterms} $pins {
-    foreach iterm $iterms {
-        $iterm connect $net
-        incr connected
-    }
-}
+lassign [restore_held_nets $held] connected restored
 puts "ROUTE cell pins connected again $connected"
-set restored 0
-set box [odb::Rect]
-dict for {net kept} $guides {
-    foreach item $kept {
-        lassign $item layer via_layer x0 y0 x1 y1 congested jumper connected
-        $box init $x0 $y0 $x1 $y1
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-        incr restored
-    }
-}
-if {$restored != $guide_count} {
-    flow_error "restored $restored guides of $guide_count"
-}
 puts "ROUTE guides restored $restored"
 
 foreach net $trunk {
