@@ -187,14 +187,14 @@ gds: $(FLOW_DIR)/final.gds
 
 $(eval $(call flow_stage,clock,$(FLOW_DIR)/place.odb constraints/func.sdc))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/clock.odb constraints/func.sdc))
-$(eval $(call flow_stage,route_clock,$(FLOW_DIR)/global_route.odb flow/dogf/wires.tcl))
+$(eval $(call flow_stage,route_clock,$(FLOW_DIR)/global_route.odb flow/dogf/wires.tcl flow/dogf/held_nets.tcl))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc))
 # The closing ECO repairs timing, design rules and antennas on routed
 # parasitics, and the final stage reads its database. The route stage's
 # parasitics are extracted in a session of their own, because extraction
 # rewrites the wires of the database in its session.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
-	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/wires.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/wires.tcl flow/dogf/clock_cells.tcl flow/dogf/held_nets.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(LOG_DIR)

@@ -129,7 +129,7 @@ proc wire_shapes {wire} {
 # only the access stack to one of its own instance pins: li1, met1 and met2
 # pieces and mcon, via and via2 cuts that lie wholly within 1 um of the pin's
 # shapes. A trunk net without wires fails, so the item fails before routing.
-source flow/lib/clock_cells.tcl
+source flow/dogf/clock_cells.tcl
 
 lassign [clock_trunk_nets {core_clk obj_clk}] trunk_nets leaf_nets missing_clocks
 foreach clock $missing_clocks {

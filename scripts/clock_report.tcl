@@ -82,7 +82,7 @@ if {[catch {read_sdc $func_sdc} message]} {
 #------------------------------------------------------------------------------
 # Sinks are the register clock pins of flops, latches and SRAMs. A clock gate
 # is no sink: the tree is followed through it into the registers it gates.
-source flow/lib/clock_cells.tcl
+source flow/dogf/clock_cells.tcl
 
 
 # Clock pin latency of the source's rising edge, from the late or early

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
-source [file join [file dirname [info script]] .. lib clock_cells.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]
+source [file join [file dirname [info script]] held_nets.tcl]
 
 # An ECO names its database and its change script; both are given on the
 # command line, so that the frozen design's own scripts stay as they are.
@@ -203,7 +204,7 @@ proc guide_unguided_nets {} {
 #------------------------------------------------------------------------------
 # A trunk net is a clock net that feeds a buffer, an inverter or a cell that
 # is no clock sink, as the manufacturability check defines it (the two share
-# clock_trunk_nets in flow/lib/clock_cells.tcl).
+# clock_trunk_nets in flow/dogf/clock_cells.tcl).
 # Names of the trunk nets, as a dict (clock_cells.tcl)
 proc trunk_net_names {} {
     lassign [clock_trunk_nets {core_clk obj_clk}] trunk leaves missing

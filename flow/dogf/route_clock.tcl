@@ -10,12 +10,13 @@
 # Here the trunk nets are routed alone, globally with the layer range
 # narrowed to met3-met4 and then in detail. Every other signal net is held
 # apart from its cell pins and its global route guides, which are kept aside
-# and restored after the route (hold_nets_apart, wires.tcl). The trunk wires
+# and restored after the route (hold_nets_apart, held_nets.tcl). The trunk wires
 # are then marked FIXED, so that the detailed route stage routes the other
 # nets around them.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] held_nets.tcl]
 
 open_stage $build_dir/global_route.odb
 set ::clock_tree_built 1
@@ -40,7 +41,7 @@ foreach net [[block] getNets] {
     }
 }
 
-# Cell pins and guides of the other nets are held apart (wires.tcl).
+# Cell pins and guides of the other nets are held apart (held_nets.tcl).
 set held [hold_nets_apart $keep]
 puts "ROUTE clock trunk nets [llength $trunk], other nets held with cell pins [dict size [lindex $held 0]]"
 puts "ROUTE guides kept aside [lindex $held 3]"

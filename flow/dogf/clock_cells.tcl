@@ -1,7 +1,7 @@
 # =============================================================================
 # clock_cells.tcl : Cells on a clock network, by their Liberty
 # =============================================================================
-# Shared by the ECO (flow/dogf/eco.tcl), the manufacturability check and the
+# Shared by the ECO (eco.tcl), the manufacturability check and the
 # clock report, so that the three follow a clock network the same way.
 
 # Kind of a master: diode (an antenna cell), buffer, inverter, register (a
