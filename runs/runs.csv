@@ -60,3 +60,5 @@ r19_T,b80b1fc,route_clock,,,,,,,clock-stage trunk diodes on r18 B's clock databa
 r19_S,737f3c0,route,,,,,398,,SRAM top and bottom edge nets routed alone on r18 B's global route: reserved blockages 0.3 um from the macro edge 398 markers (met4 spacing to the blockages); 3 um 0 markers
 r19_D,d61b552,eco_round1,-0.436,-17.314,0.079,,,,clock-stage trunk diodes and ECO cell moves at trunk markers: route_clock trunk antenna nets 2 (r18 B 19); route markers 29 (42); trunk below met3 after ECO round 1 637.35 um (r18 B 1385.59 at the same point); rounds 2 and 3 stopped on DRT-1231 and the in-session retry left 2526 and 863 markers; stopped by hand
 r19_D2,5575f01,eco_round3,-0.467,-17.281,0.079,,,,run D carried on from a new round-2 route session with the ECO retry in a session of its own: round 3 routed clean after one DRT-1231 stop; trunk below met3 1572.29 um (881.51 on the two rib nets whose leftover trunk antennas took ECO diodes and were routed again whole); stopped by hand in round 4
+r20_G,9264069,route,,,,,24,,r19 D's clock database with the global route stage holding the clock-stage trunk diodes and their cells FIRM through its legalisations: 896 of 896 still abut (r19 D 857); route_clock trunk antenna nets 2 (rib_44 and rib_60; r19 D rib_44 and rib_113); route markers 24 (r19 D 29); not run further
+r20_F,3ba2452,final,-0.400,-21.084,0.081,,0,,r19 D's route then the ECO with trunk nets routed again globally on met3-met4 and earlier DRT-1231 cells cleared before each route: one DRT-1231 stop in the stage (D2 one a round); trunk below met3 490.51 um (r18 B 2471.91); signoff FAIL antenna (1 net at an SRAM address pin) electrical (15 slew pins; SRAM dout1[4] 42.28 fF) clocks (7 obj_clk leaf pins 175.87 ps at tt; a diode left on the leaf net) and open slack (setup -0.400; meas_ready pin budget -0.097); runs/r20_F_signoff.csv

@@ -27,19 +27,23 @@ manufacturability check fails on the clock trunk's wire below met3.
 `views/` holds run r18 B's LEF and Liberty. `signoff/pending` lists every
 open item.
 
-**The head's flow has not completed a run.** Since r18 B the clock stage
-puts a diode beside each small input on the trunk's long nets, and the ECO
-moves the signal cells of the route's trunk markers instead of releasing
-the trunk nets. Run r19 D ran that flow from the clock stage: the trunk's
-own antenna breaks fell from 19 nets to 2, the route's markers from 42 to
-29, and the trunk wire below met3 after the ECO's first round from
-1,385.59 um (r18 B at the same point) to 637.35 um. From round 2 on, D's
-ECO routes stopped on a register pin without an access point, and the
-retry, a second route in the same session, left 2,526 markers; the retry
-now routes in a session of its own, which routed that round clean (trial
-R2), and run D2 carried D on that way through round 3 and was stopped by
-hand in round 4 (runs/r19_trunk_diodes.rst). Every figure in the table below is still
-run r18 B's, made by 4b99836's flow.
+**Run r20** (runs/r20_trunk_reroute.rst) took the ECO's trunk nets onto
+met3 and met4: each trunk net that an ECO round routes again gets a global
+route of its own on the clock layers, as the route_clock stage gives the
+trunk. Run F ran that ECO (3ba2452) on run r19 D's route through `make
+signoff`: trunk wire below met3 fell to 490.51 um (r18 B: 2,471.91 um),
+and the register pin that lost its access point in every round stopped the
+route once instead of once a round. The sign-off found routing, DRC, LVS,
+parasitics and the grid clean, but four checks failed that r18 B passed:
+clock pin slew (a diode left on an obj_clk leaf net), slew and capacitance
+(pins that no size of their driver mends), one antenna break after the
+last round, and the meas_ready pin budget (-0.097 ns, its register's clock
+0.178 ns later than in r18 B). Main's head mends the first two in the ECO;
+run F3 ran main's ECO on the same route (results in the run record). Main's
+head has not run from a clean checkout: its global route stage (the clock
+diodes held to their cells, run r20 G) and route_clock stage were run only
+to the route. The figures below name their run; r18 B stays the last
+sign-off with only the slack open, and runs/signoff.csv and views/ are its.
 
 ## Targets and results
 
@@ -68,6 +72,13 @@ Runs behind the figures:
   threads), stopped in the ECO's round 3; D2 carried it on from a new
   round 2 route with 5575f01's ECO to round 4, stopped by hand; no final database
   (runs/r19_trunk_diodes.rst).
+- **r20 F**: r19 D's route (b80b1fc's flow), then the ECO at 3ba2452 and
+  `make release-views` and `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+  in a worktree (runs/r20_trunk_reroute.rst; its figures in
+  runs/r20_F_signoff.csv). **r20 F3**: the same route, main's ECO at
+  385f109 (worktree commit e82e4ba), `make gds` and `signoff run --only
+  antenna,electrical,slack,clocks`. **r20 G**: r19 D's clock database, main's
+  global route stage at 9264069, route_clock and route.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -75,31 +86,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r20 F -0.400 ns on 134; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.081 ns (r15 H: -0.025 ns at ff) | r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet | r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later | r18 B, 4b99836; r20 F, 3ba2452 |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
 | Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report) | r18 B, 4b99836 |
 | Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed | r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf) | r18 B, 4b99836 |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns) | r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (mended in main's ECO, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (buffered in main's ECO, 3405a76, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 2,471.91 um in 1,076 shapes (r14: 194.92 um), trunk nets with diodes (met3 antenna breaks at the balancing delay cells on rib nets) or in the route's markers, routed again by the ECO; after the ECO's first round: 1,385.59 um in r18 B, 637.35 um in r19 D (useful-skew buffers on gate copy nets and the far register's clock buffer); after round 3 in r19 D2: 1,572.29 um, 881.51 um of it on the two rib nets whose leftover trunk antennas the ECO's diodes repaired | r18 B, 4b99836; r19 D, d61b552; r19 D2, 5575f01 |
+| Clock trunk below met3 | none | 490.51 um in 277 shapes (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2, now that the trunk nets the ECO routes again get a global route on met3 and met4 (r19 D2 after round 3: 1,572.29 um); pin access stacks are counted apart | r20 F, 3ba2452; r18 B, 4b99836 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 325 signal wire shapes on tracks that cross an SRAM, the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | 323 signal wire shapes on tracks that cross an SRAM (r18 B: 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r20 F, 3ba2452; r18 B, 4b99836 |
 | Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836 |
 | DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836 |
 | LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836 |
-| Antennas | none | none, after the ECO's antenna-only round (r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836 |
+| Antennas | none | none, after the ECO's antenna-only round (r20 F: 1 net at an SRAM address pin after the last round; r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -162,26 +173,36 @@ a route that stops on a pin without access is routed again in a new
 session.
 CI runs `make ci` with three jobs side by side.
 
-Open (all listed in `signoff/pending`):
+Since run r20 (runs/r20_trunk_reroute.rst): each trunk net that an ECO
+round routes again gets the clock rule and a global route of its own on
+met3 and met4, with every other net held apart; the cells of earlier
+DRT-1231 stops lose their wires before each later route; a slew pin that no
+size of its driver mends, and a driver over its capacitance limit, get a
+buffer; the far register's clock buffer takes the diodes beside that
+register off the leaf net; the global route stage holds the clock stage's
+diodes and their cells FIRM through its legalisations (896 of 896 still
+abut in run G, against 857 in r19 D).
+
+Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
 - Setup -0.323 ns on 94 labeler endpoints (node_label to pair_label):
   about twenty cells of labeler logic and 0.28 ns of clock derate on launch
   and capture clocks that part high in the tree. Five attempts missed it
   (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
   from the clock tree or the placement.
-- The head's flow has not completed a run. In r19 D the ECO's route
-  stopped on a register pin without an access point (DRT-1231) in rounds 2
-  and 3, and the retry, a second detailed route in the same session, left
-  2,526 and 863 markers. The retry now saves and routes in a session of its
-  own (5575f01), which routed round 2 clean in trial R2; the same pin stops
-  every round's first route session, at about 17 minutes a stop.
-- Clock trunk wire below met3: 2,471.91 um in r18 B's final database. In
-  r19 D after the ECO's first round, 637.35 um remain on nets that the ECO
-  itself changes: clock gate copy nets that its useful-skew buffers turn
-  into trunk nets, and the trunk net that feeds the far register's clock
-  buffer. Both are routed on the signal layers; the ECO needs a global
-  route of its own on met3 and met4 for them, as the route_clock stage
-  has.
+- Main's head has not run from a clean checkout. Run r20 F ran the ECO of
+  3ba2452 on r19 D's route through `make signoff`; F3 ran main's ECO on the
+  same route; main's global route stage ran in G to the route.
+- Run r20 F's sign-off failed four checks that r18 B passed (clock pin
+  slew, slew and capacitance, one antenna net, and meas_ready's pin budget
+  at -0.097 ns); main's ECO mends the first two, and F3's results are in
+  runs/r20_trunk_reroute.rst. meas_ready's register is clocked 0.178 ns
+  later than in r18 B, partly through the rib net that the ECO routed again
+  and partly along the trunk, whose nets carry the clock stage's diodes.
+- Clock trunk wire below met3: 490.51 um in r20 F, on the detailed router's
+  joins of met3 to the trunk's pins through met1 and met2, which the global
+  route on met3 and met4 does not bind; the router has no layer range per
+  net.
 - Reserved tracks: the met4 stubs to the SRAMs' top and bottom edge pins
   lie in reserved tracks that cross an SRAM. A via from met3 onto such a
   pin inside the macro does not fit the kit's rules (the via's met3 would
