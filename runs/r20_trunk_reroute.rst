@@ -262,11 +262,35 @@ sign-off's groups, one line each; notes left out)::
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL dogf (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack; not applicable: lock, frozen, levels, faults, record
 
+The project's own checks in the same ``make signoff``: scan shift through
+all eight chains of the final netlist and the four-state reset check pass;
+the Liberty and LEF checks and their bad inputs pass; the manufacturability
+check fails (trunk wire below met3 490.51 um; 323 shapes in reserved tracks
+that cross an SRAM; padding held); the clock report fails::
+
+   FAIL  core_clk.insertion   3.041 ns at u_labeler.line_valid\[63\]$_DFFE_PN0P_/CLK (limit 3.0 ns)
+   PASS  core_clk.skew        0.518 ns, earliest 2.523 ns at u_bank4.u_macro/clk1 (limit 0.6 ns)
+   PASS  obj_clk.insertion    1.676 ns at u_objout.u_obj_reset.stage\[0\]$_DFF_PN0_/CLK (limit 3.0 ns)
+   PASS  obj_clk.skew         0.203 ns, earliest 1.473 ns at u_objout.obj_data\[10\]$_DFF_PN0_/CLK (limit 0.6 ns)
+   SIGN-OFF FAILED: signoff check-manufacturing clock-report
+
+(r18 B: core_clk 2.940 ns and 0.470 ns, obj_clk 1.579 ns and 0.135 ns.)
+The core_clk insertion grew by about 0.1 ns, as meas_ready's arrival did
+(below). Main's check_manufacturing.tcl and clock_report.tcl, which now take
+their clock cell kinds and trunk nets from flow/dogf/clock_cells.tcl, were
+run on F's final database after this sign-off: their lines equal those of
+F's own copies, the database path aside.
+
 The lock check is N/A in a worktree outside the project's folder (there is
 no lock to compare with there); ``signoff run --only lock`` passes in the
 project's own checkout. F's figures are in runs/r20_F_signoff.csv (the
 ``--record`` output of that run); runs/signoff.csv stays run r18 B's, the
 last sign-off with only the slack open.
+
+F's routed database, drawn by flow/dogf/final_picture.tcl:
+
+.. image:: r20_F_final.png
+   :width: 50%
 
 Against run r18 B, four checks fail that passed there, each read in F's
 reports and databases:
@@ -312,8 +336,9 @@ when this record was written.
 * No run of main's head from a clean checkout: F3 starts from run r19 D's
   route (b80b1fc's flow), and main's global route and route_clock stages
   (sections 5 and 1) have run only in run G and the route_clock trial.
-* meas_ready's pin budget (section 6): the clock stage's trunk diodes slow
-  the tree above the port register.
+* meas_ready's pin budget and the core_clk insertion (section 6, 3.041 ns
+  against 3.0 ns in F): the clock stage's trunk diodes and the ECO's new
+  route of a rib net slow the tree.
 * Setup at ss (-0.400 ns in F, -0.323 ns in r18 B): five attempts are
   recorded (runs/r17_launch_gates.rst section 8).
 * Trunk wire below met3: 490.51 um in F, on the detailed router's joins of

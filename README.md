@@ -93,8 +93,8 @@ every figure through an SRAM is an estimate.
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report) | r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed | r18 B, 4b99836 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report); r20 F: 3.041 ns, 0.518 ns | r18 B, 4b99836; r20 F, 3ba2452 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed; r20 F: 1.676 ns, 0.203 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (mended in main's ECO, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (buffered in main's ECO, 3405a76, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
@@ -103,9 +103,9 @@ every figure through an SRAM is an estimate.
 | Clock trunk below met3 | none | 490.51 um in 277 shapes (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2, now that the trunk nets the ECO routes again get a global route on met3 and met4 (r19 D2 after round 3: 1,572.29 um); pin access stacks are counted apart | r20 F, 3ba2452; r18 B, 4b99836 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
 | Reserved met4 tracks | no block shape | 323 signal wire shapes on tracks that cross an SRAM (r18 B: 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | clean (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836 |
-| DRC | clean | clean (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836 |
-| LVS | clean | clean (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836 |
+| Routing | clean | clean, r18 B and r20 F (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836; r20 F, 3ba2452 |
+| DRC | clean | clean, r18 B and r20 F (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | clean, r18 B and r20 F (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Antennas | none | none, after the ECO's antenna-only round (r20 F: 1 net at an SRAM address pin after the last round; r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
