@@ -203,8 +203,11 @@ lines before the detailed route equal G's::
    ROUTE clock trunk guides below met3 longer than a gcell: 0
 
 (G: ``other nets held 52207``, ``guides kept aside 502007``, and 0 long
-guides below met3.) Its detailed route had not ended when this record was
-written.
+guides below met3.) Its detailed route then ended as G's did: 25
+violations left by the route_clock route, the same two trunk nets over the
+antenna rule (clkbuf_rib_44_net, clkbuf_rib_60_net), 185,740 cell pins
+connected again, 502,007 guides restored, and 1,843 trunk nets fixed with 3
+left routed in markers.
 
 6. Sign-off of Run F
 ====================
