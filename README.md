@@ -17,8 +17,8 @@ clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
 **The block is not signed off.** Since release 1.0 the placement is spread
 (target density 0.30 with the placer's routability mode) and the closing
 ECO stage, in rounds that each route in a session of their own and repair
-on their own extraction, is part of the chain. Run r18 B built the head's
-flow (4b99836) again from a clean checkout's build folder on a new build
+on their own extraction, is part of the chain. Run r18 B built 4b99836's
+flow again from a clean checkout's build folder on a new build
 machine, through the ECO and `make signoff`: its route and ECO repeat
 run r17's, and the ECO's new antenna-only round took the last antenna net.
 The sign-off finds routing, DRC, LVS, antennas, parasitics, clocks and
@@ -38,7 +38,8 @@ parasitics and the grid clean, but four checks failed that r18 B passed:
 clock pin slew (a diode left on an obj_clk leaf net), slew and capacitance
 (pins that no size of their driver mends), one antenna break after the
 last round, and the meas_ready pin budget (-0.097 ns, its register's clock
-0.178 ns later than in r18 B). Main's head mends the first two in the ECO;
+0.178 ns later than in r18 B); the clock report's core_clk insertion was
+3.041 ns against 3.0 ns. Main's head mends the first two in the ECO;
 run F3 ran main's ECO on the same route (results in the run record). Main's
 head has not run from a clean checkout: its global route stage (the clock
 diodes held to their cells, run r20 G) and route_clock stage were run only
