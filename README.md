@@ -39,7 +39,7 @@ clock pin slew (a diode left on an obj_clk leaf net), slew and capacitance
 (pins that no size of their driver mends), one antenna break after the
 last round, and the meas_ready pin budget (-0.097 ns, its register's clock
 0.178 ns later than in r18 B); the clock report's core_clk insertion was
-3.041 ns against 3.0 ns. Main's head mends the first two in the ECO;
+3.041 ns against 3.0 ns. Main's ECO has a fix for each of the first two;
 run F3 ran main's ECO on the same route (results in the run record). Main's
 head has not run from a clean checkout: its global route stage (the clock
 diodes held to their cells, run r20 G) and route_clock stage were run only
@@ -96,8 +96,8 @@ every figure through an SRAM is an estimate.
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
 | Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report); r20 F: 3.041 ns, 0.518 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed; r20 F: 1.676 ns, 0.203 ns | r18 B, 4b99836; r20 F, 3ba2452 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (mended in main's ECO, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (buffered in main's ECO, 3405a76, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
@@ -196,7 +196,7 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   same route; main's global route stage ran in G to the route.
 - Run r20 F's sign-off failed four checks that r18 B passed (clock pin
   slew, slew and capacitance, one antenna net, and meas_ready's pin budget
-  at -0.097 ns); main's ECO mends the first two, and F3's results are in
+  at -0.097 ns); main's ECO has fixes for the first two, and F3's results are in
   runs/r20_trunk_reroute.rst. meas_ready's register is clocked 0.178 ns
   later than in r18 B, partly through the rib net that the ECO routed again
   and partly along the trunk, whose nets carry the clock stage's diodes.
