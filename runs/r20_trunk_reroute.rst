@@ -330,8 +330,45 @@ reports and databases:
   Not fixed: the register's branch can't simply be made earlier, since the
   port registers must stay within 500 ps of the mean arrival.
 
-Run F3 runs the ECO of main's head on the same route; it had not ended
-when this record was written.
+Run F3 ran the ECO of main at 385f109 on the same route (7,921 s on 10
+threads, one DRT-1231 stop, in round 2), then the final and GDS stages::
+
+   ECO clock buffers beside far registers: 1 {u_objout.obj_valid$_DFFE_PN0P_/CLK (528 um, fed from clknet_0_obj_clk_regs, 1 diodes with it)}
+   ECO routed slew and capacitance buffers: 6 (round 0), 1, 3 and 6 (rounds 1 to 3)
+   TIMING round1 setup_wns_ns -0.433 setup_tns_ns -18.032 hold_wns_ns 0.078
+   ECO round 1 antenna_nets 150 slew_pins 23 capacitance_pins 0
+   TIMING round2 setup_wns_ns -0.460 setup_tns_ns -19.424 hold_wns_ns 0.079
+   ECO round 2 antenna_nets 9 slew_pins 11 capacitance_pins 0
+   TIMING round3 setup_wns_ns -0.454 setup_tns_ns -23.503 hold_wns_ns 0.081
+   ECO round 3 antenna_nets 3 slew_pins 14 capacitance_pins 0
+   TIMING round4 setup_wns_ns -0.412 setup_tns_ns -14.822 hold_wns_ns 0.081
+   ECO round 4 antenna_nets 2 slew_pins 0 capacitance_pins 0
+   ECO round 5 antenna_nets 1 slew_pins 0 capacitance_pins 0 setup_wns_ns -0.412 hold_wns_ns 0.081
+
+The slew pins that each repair round buffers are new ones (nets that the
+round before routed again); round 3's six buffers left none after round 4.
+No capacitance pin from round 1 on (F: one in every round).
+
+``signoff run signoff/dogf.toml --only antenna,electrical,slack,clocks -j
+10`` on F3's final database and GDS (a partial run, no sign-off)::
+
+   FAIL  antenna      0 of 1 items passed, 115 s
+           fail nets: 1 nets break an antenna rule: net23001 on met3 at u_bank4.u_macro/addr0[4] (ratio 459.20, at most 400.00)
+   PASS  electrical   19 of 19 items passed, 240 s
+   OPEN  slack        40 of 42 items passed, 241 s
+           fail setup/func/ss_100C_1v60: -0.41183 ns (at least 0), u_labeler.node_label[17]$_DFF_P_/Q to u_labeler.pair_label[0][20]$_DFFE_PP_/D; 102 of 18550 endpoints miss, by 14.71 ns in all
+           fail output_setup/func/ss_100C_1v60: -0.089904 ns (at least 0), u_ingest.meas_ready$_DFF_PN0_/Q to meas_ready; 1 of 74 endpoints miss
+   PASS  clocks       16 of 16 items passed, 399 s
+   SIGNOFF FAIL dogf (not signed off): 2 passed; failed: antenna; open: slack; not run: (the other groups)
+
+So the ECO's fixes of this record clear the electrical and clocks checks
+on F's route. The antenna break is the same net as F's: the last round's
+route leaves it over, and no repair follows. The project's checks on F3's
+final database (main's scripts): trunk wire below met3 443.77 um in 250
+shapes; 324 shapes in reserved tracks that cross an SRAM; padding held;
+clock report core_clk 3.041 ns insertion (fails against 3.0 ns) and 0.518
+ns skew, obj_clk 1.580 ns and 0.106 ns. The other sign-off groups, the
+hand-off views and the scan and reset checks were not run on F3.
 
 7. Open
 =======

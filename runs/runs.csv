@@ -62,3 +62,4 @@ r19_D,d61b552,eco_round1,-0.436,-17.314,0.079,,,,clock-stage trunk diodes and EC
 r19_D2,5575f01,eco_round3,-0.467,-17.281,0.079,,,,run D carried on from a new round-2 route session with the ECO retry in a session of its own: round 3 routed clean after one DRT-1231 stop; trunk below met3 1572.29 um (881.51 on the two rib nets whose leftover trunk antennas took ECO diodes and were routed again whole); stopped by hand in round 4
 r20_G,9264069,route,,,,,24,,r19 D's clock database with the global route stage holding the clock-stage trunk diodes and their cells FIRM through its legalisations: 896 of 896 still abut (r19 D 857); route_clock trunk antenna nets 2 (rib_44 and rib_60; r19 D rib_44 and rib_113); route markers 24 (r19 D 29); not run further
 r20_F,3ba2452,final,-0.400,-21.084,0.081,,0,,r19 D's route then the ECO with trunk nets routed again globally on met3-met4 and earlier DRT-1231 cells cleared before each route: one DRT-1231 stop in the stage (D2 one a round); trunk below met3 490.51 um (r18 B 2471.91); signoff FAIL antenna (1 net at an SRAM address pin) electrical (15 slew pins; SRAM dout1[4] 42.28 fF) clocks (7 obj_clk leaf pins 175.87 ps at tt; a diode left on the leaf net) and open slack (setup -0.400; meas_ready pin budget -0.097); runs/r20_F_signoff.csv
+r20_F3,e82e4ba,final,-0.412,-14.822,0.081,,0,,r19 D's route then main's ECO at 385f109 (slew and capacitance buffers; diodes moved with the far register): signoff --only antenna electrical slack clocks: electrical and clocks pass; antenna 1 net (as F); slack open (setup -0.412; meas_ready -0.090); trunk below met3 443.77 um; core_clk insertion 3.041 ns

@@ -39,8 +39,11 @@ clock pin slew (a diode left on an obj_clk leaf net), slew and capacitance
 (pins that no size of their driver mends), one antenna break after the
 last round, and the meas_ready pin budget (-0.097 ns, its register's clock
 0.178 ns later than in r18 B); the clock report's core_clk insertion was
-3.041 ns against 3.0 ns. Main's ECO has a fix for each of the first two;
-run F3 ran main's ECO on the same route (results in the run record). Main's
+3.041 ns against 3.0 ns. Main's ECO has a fix for each of the first two,
+and run F3 ran it on the same route: the sign-off's electrical and clocks
+checks pass there (a partial run of four groups), the antenna break and
+meas_ready (-0.090 ns) remain, setup is -0.412 ns, and the trunk wire below
+met3 is 443.77 um. Main's
 head has not run from a clean checkout: its global route stage (the clock
 diodes held to their cells, run r20 G) and route_clock stage were run only
 to the route. The figures below name their run; r18 B stays the last
@@ -87,27 +90,27 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r20 F -0.400 ns on 134; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.081 ns (r15 H: -0.025 ns at ff) | r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later | r18 B, 4b99836; r20 F, 3ba2452 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
 | Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report); r20 F: 3.041 ns, 0.518 ns | r18 B, 4b99836; r20 F, 3ba2452 |
 | Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed; r20 F: 1.676 ns, 0.203 ns | r18 B, 4b99836; r20 F, 3ba2452 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba |
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 490.51 um in 277 shapes (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2, now that the trunk nets the ECO routes again get a global route on met3 and met4 (r19 D2 after round 3: 1,572.29 um); pin access stacks are counted apart | r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock trunk below met3 | none | 443.77 um in 250 shapes in r20 F3, 490.51 um in 277 in r20 F (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2, now that the trunk nets the ECO routes again get a global route on met3 and met4 (r19 D2 after round 3: 1,572.29 um); pin access stacks are counted apart | r20 F3, e82e4ba; r20 F, 3ba2452; r18 B, 4b99836 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
 | Reserved met4 tracks | no block shape | 323 signal wire shapes on tracks that cross an SRAM (r18 B: 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r20 F, 3ba2452; r18 B, 4b99836 |
 | Routing | clean | clean, r18 B and r20 F (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836; r20 F, 3ba2452 |
 | DRC | clean | clean, r18 B and r20 F (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836; r20 F, 3ba2452 |
 | LVS | clean | clean, r18 B and r20 F (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836; r20 F, 3ba2452 |
-| Antennas | none | none, after the ECO's antenna-only round (r20 F: 1 net at an SRAM address pin after the last round; r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Antennas | none | none, after the ECO's antenna-only round (r20 F and F3: 1 net at an SRAM address pin after the last round; r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836; r20 F, 3ba2452 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
@@ -196,8 +199,8 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   same route; main's global route stage ran in G to the route.
 - Run r20 F's sign-off failed four checks that r18 B passed (clock pin
   slew, slew and capacitance, one antenna net, and meas_ready's pin budget
-  at -0.097 ns); main's ECO has fixes for the first two, and F3's results are in
-  runs/r20_trunk_reroute.rst. meas_ready's register is clocked 0.178 ns
+  at -0.097 ns); with main's ECO (run F3) the first two pass, and the
+  antenna net and meas_ready (-0.090 ns) remain. meas_ready's register is clocked 0.178 ns
   later than in r18 B, partly through the rib net that the ECO routed again
   and partly along the trunk, whose nets carry the clock stage's diodes.
 - Clock trunk wire below met3: 490.51 um in r20 F, on the detailed router's
