@@ -216,7 +216,7 @@ left routed in markers.
 sign-off's groups, one line each; notes left out)::
 
    signoff 1.6d: dogf (block, sky130hd)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock to compare with in the worktree's folder)
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      4 of 4 items passed, 2 s
    PASS  design       14 of 14 items passed, 4 s
