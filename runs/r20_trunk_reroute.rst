@@ -317,7 +317,12 @@ reports and databases:
 * **antenna**: net23001 on met3 at u_bank4.u_macro/addr0[4] (ratio 459.20,
   at most 400). The ECO's antenna-only round 4 added 9 diodes; its last
   route (round 5) left this net over and the stage ends there by design.
-  Not fixed.
+  F3's antenna report names the net's diode (ANTENNA_5278) as a pin of
+  the net, but the met3 piece on the SRAM pin breaks the side-area rule
+  (459.20 against 400, on the 0.06 um2 of gate that the flow's LEF copy
+  gives SRAM inputs), so the diode joins that piece only above met3: the
+  same way as the rib nets left over at route_clock (section 5). Not
+  fixed.
 * **slack**: besides the labeler's setup (-0.400 ns, r18 B -0.323 ns), the
   meas_ready output misses its pin budget by 0.097 ns (r18 B: +0.081 ns).
   Its register's clock arrives 0.178 ns later than in B (2.967 against
