@@ -366,6 +366,108 @@ set diode_master sky130_fd_sc_hd__diode_2
 set npc_filler_swaps {
     sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__decap_12 {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_4}
 }
+
+# The pins over the antenna rule in a report of check_antennas
+# (-report_file): a list of {net pin} names, each pin as instance/terminal.
+# A line of any other form stops the stage.
+proc antenna_report_pins {report_file} {
+    if {![file readable $report_file]} {
+        flow_error "antenna report $report_file missing"
+    }
+    set channel [open $report_file]
+    set net ""
+    set pin ""
+    set found {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)\s*$} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^  Pin: +(\S+) \(\S+\)\s*$} $line -> pin]} {
+        } elseif {[regexp {^\s*$} $line]
+                  || [regexp {^    Layer: \S+\s*$} $line]
+                  || [regexp {^      (Partial|Cumulative) area ratio: +[0-9.]+\s*$} $line]
+                  || [regexp {^      Required ratio: +[0-9.]+ \([A-Za-z ]+\)\s*$} $line]} {
+        } elseif {[regexp {^      Required ratio: +[0-9.]+ \([A-Za-z ]+\) \(VIOLATED\)\s*$} $line]} {
+            if {$net eq "" || $pin eq ""} {
+                flow_error "antenna report $report_file: a violation outside a net and pin"
+            }
+            if {[list $net $pin] ni $found} {
+                lappend found [list $net $pin]
+            }
+        } else {
+            close $channel
+            flow_error "antenna report $report_file: unparsed line '$line'"
+        }
+    }
+    close $channel
+    return $found
+}
+
+# A net that breaks the antenna rule although diodes stand on it from an
+# earlier repair gets a buffer beside its violating gate pin instead of
+# another diode: the buffer's output then drives the short wire to the pin,
+# and the long wire ends at the buffer's input, where the net's diodes
+# stand. In run r20 F3 net23001 to u_bank4's addr0[4] kept breaking the met3
+# side-area rule (459.20 against 400) through five rounds with 15 diodes:
+# the router joined them and the driver's met4 to the pin's 16 um met3 piece
+# only above met3, so no diode protected that piece. Clock nets and clock
+# pins are left to the diodes, since a buffer there would change the tree,
+# and so is a pin whose setup slack could not take a buffer's delay.
+set antenna_buffer_master sky130_fd_sc_hd__buf_4
+set antenna_buffer_slack  0.5
+proc buffer_antenna_pins {report_file} {
+    global antenna_buffer_master antenna_buffer_slack eco_round diode_master
+    set master [[ord::get_db] findMaster $antenna_buffer_master]
+    set count 0
+    set lines {}
+    foreach item [antenna_report_pins $report_file] {
+        lassign $item net_name pin_name
+        set net [[block] findNet $net_name]
+        set slash [string last / $pin_name]
+        # The report may give an instance's brackets with or without the
+        # database's escapes.
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            flow_error "antenna report names $net_name $pin_name, not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+            flow_error "antenna report names $pin_name on $net_name, not a pin of that net"
+        }
+        if {[[$inst getMaster] getName] eq $diode_master || ![$iterm isInputSignal]
+            || [$net getSigType] eq "CLOCK" || [clock_port_property $iterm is_clock]} {
+            continue
+        }
+        set diodes 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $diode_master} {
+                incr diodes
+            }
+        }
+        if {$diodes == 0} {
+            continue
+        }
+        set sta_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $sta_pin slack_max]
+        if {$slack eq "" || $slack < $antenna_buffer_slack} {
+            lappend lines "$pin_name kept (setup slack $slack ns)"
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] ok x y
+        } else {
+            lassign [$inst getLocation] x y
+        }
+        set index "${eco_round}_$count"
+        build_buffer $master eco_antbuf_$index eco_antnet_$index $net [list $iterm] [expr {round($x)}] [expr {round($y)}]
+        lappend lines [format "%s (%s, %d diodes, setup slack %.3f ns)" $pin_name $net_name $diodes $slack]
+        incr count
+    }
+    return [list $count $lines]
+}
 proc swap_npc_fillers {swaps} {
     set fillers {}
     foreach inst [[block] getInsts] {
@@ -958,8 +1060,9 @@ if {$eco_round == 0} {
 # nets it routes, and no repair followed it: in run r17 (the clean run and
 # trial P) one net stayed over the limit at a clock gate copy's scan-enable
 # pin. So when that round still has antenna violations, one more round
-# (last_round) follows that adds only diodes, with no timing or design-rule
-# repair, routes again and ends the stage whatever it finds.
+# (last_round) follows that adds only diodes and antenna buffers
+# (buffer_antenna_pins), with no timing or design-rule repair, routes again
+# and ends the stage whatever it finds.
 set last_repair_round 4
 set last_round [expr {$last_repair_round + 1}]
 set round_prefix [file rootname $eco_result]
@@ -1022,7 +1125,9 @@ if {$eco_phase eq "route"} {
 # Repair session
 read_corner_parasitics $round_prefix.routed$eco_round
 report_routed_figures round$eco_round $build_dir/reports/eco_round$eco_round.timing.rpt
-set antenna_nets [check_antennas]
+set antenna_report $round_prefix.antenna$eco_round.rpt
+file delete $antenna_report
+set antenna_nets [check_antennas -report_file $antenna_report]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins  [sta::max_capacitance_violation_count]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -1054,6 +1159,15 @@ if {!$antenna_only} {
 # locked while it runs. Diodes on trunk nets stay: a trunk net that gets one
 # is routed again in the next route session, under its rule.
 if {$antenna_nets > 0} {
+    lassign [buffer_antenna_pins $antenna_report] antenna_buffers antenna_lines
+    puts "ECO round $eco_round antenna buffers at pins of nets with diodes: $antenna_buffers"
+    foreach line $antenna_lines {
+        puts "ECO round $eco_round antenna buffer $line"
+    }
+    if {$antenna_buffers > 0} {
+        puts "ECO round $eco_round antenna buffers legalised with the cells changed so far: [legalise_changed_cells $masters]"
+        set masters [cell_masters]
+    }
     set locked {}
     foreach inst [[block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {

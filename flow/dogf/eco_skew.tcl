@@ -81,7 +81,196 @@ proc clock_arrival {pin} {
     return $earliest
 }
 
-# The path ends are read out first: a slack query can update the timing,
+#------------------------------------------------------------------------------
+# Port registers: an earlier clock for a failing output port
+#------------------------------------------------------------------------------
+# An output port's budget counts from the block's clock pin, so the tree's
+# insertion to the port's register is part of the path. In run r20 F the
+# meas_ready register's clock arrived at 2.967 ns (r18 B: 2.789 ns), 1.151
+# ns of it in the balancing delay cell clkbuf_pad_513 that its branch shares
+# with the other registers of its tap, and the port missed its budget by
+# 0.097 ns. The register of a port that misses port_skew_target gets a
+# branch of its own from the net at that delay cell's input: a smaller delay
+# cell (and an inverter where the cells between that net and the register
+# invert), beside the register. The largest delay of port_delay_masters that
+# brings the port to the target is kept, as long as the register's clock
+# stays within port_window of the mean arrival at the clock's registers
+# (sign-off's port window is 0.5 ns) and its data pins keep skew_floor.
+set port_skew_target 0.05
+set port_window      0.35
+set port_delay_masters {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1
+}
+set port_inverter_master sky130_fd_sc_hd__clkinv_2
+
+# The mean late arrival at the register clock pins of a clock
+proc mean_register_arrival {clock_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock_name} {
+            continue
+        }
+        set arrival [clock_arrival $pin]
+        if {$arrival < 1e29} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# The worst data slack at a cell's input pins other than its clock
+proc data_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set port_branches {}
+set port_index 0
+foreach bterm [[block] getBTerms] {
+    set port_name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* $port_name]} {
+        continue
+    }
+    set port [get_ports $port_name]
+    set port_slack [get_property $port slack_max]
+    if {$port_slack eq "" || $port_slack >= $port_skew_target} {
+        continue
+    }
+    set path_ends [find_timing_paths -to $port -path_delay max]
+    if {![llength $path_ends]} {
+        continue
+    }
+    # The path's pins, with the propagated clock's, run from its end back to
+    # the clock port; the launch register is the one whose clock pin is on it.
+    set inst NULL
+    foreach pin [[[lindex $path_ends 0] path] pins] {
+        if {[get_property $pin direction] ne "input" || ![string match */CLK [get_full_name $pin]]} {
+            continue
+        }
+        set cell [lindex [get_cells -of_objects $pin] 0]
+        set cell_name [get_full_name $cell]
+        set inst [[block] findInst [string map {[ \\[ ] \\]} $cell_name]]
+        break
+    }
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        puts "ECO port register skipped $port_name: no register starts its path"
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    # Up the tree to the nearest delay cell, through buffers and inverters
+    set net $clock_net
+    set inversions 0
+    set delay_cell ""
+    for {set level 0} {$level < 6 && $delay_cell eq ""} {incr level} {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            break
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set kind [clock_cell_kind [$driver getMaster]]
+        if {$kind eq "inverter"} {
+            incr inversions
+        } elseif {$kind ne "buffer"} {
+            break
+        }
+        if {[string match *clkdlybuf* [[$driver getMaster] getName]]} {
+            set delay_cell $driver
+        }
+        set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$delay_cell eq ""} {
+        puts "ECO port register skipped $port_name: no delay cell above $cell_name"
+        continue
+    }
+    set feed_net $net
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set clock_name [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    set mean [mean_register_arrival $clock_name]
+    set start_arrival [clock_arrival $clock_pin]
+    set start_data [data_slack $cell]
+    puts [format "ECO port register %s %s: port %.3f, clock %.3f (mean %.3f), data %.3f, fed from %s through %s, %d inversions" \
+        $port_name $cell_name $port_slack $start_arrival $mean $start_data [$feed_net getName] [$delay_cell getName] $inversions]
+    # The new branch, beside the register
+    set index [incr port_index]
+    lassign [$inst getLocation] x y
+    set delay [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $port_delay_masters 0]] eco_portdly_$index]
+    set delay_net [odb::dbNet_create [block] eco_portnet_${index}_0]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed_net
+    [$delay findITerm X] connect $delay_net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set branch [list [list $delay $delay_net]]
+    set register_net $delay_net
+    if {$inversions % 2} {
+        set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $port_inverter_master] eco_portinv_$index]
+        set register_net [odb::dbNet_create [block] eco_portnet_${index}_1]
+        $register_net setSigType CLOCK
+        [$inverter findITerm A] connect $delay_net
+        [$inverter findITerm Y] connect $register_net
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        lappend branch [list $inverter $register_net]
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $register_net
+    set kept ""
+    foreach master $port_delay_masters {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        set new_port [get_property $port slack_max]
+        set new_arrival [clock_arrival $clock_pin]
+        set new_data [data_slack $cell]
+        puts [format "ECO port register try %s %s: port %.3f, clock %.3f, data %.3f" \
+            $port_name $master $new_port $new_arrival $new_data]
+        if {$new_arrival < $mean - $port_window || $new_data < $skew_floor} {
+            break
+        }
+        if {$new_port > $port_slack && ($kept eq "" || $new_port > $kept_port)} {
+            set kept $master
+            set kept_port $new_port
+            set kept_arrival $new_arrival
+        }
+        if {$new_port >= $port_skew_target} {
+            break
+        }
+    }
+    if {$kept eq ""} {
+        $clock_iterm disconnect
+        $clock_iterm connect $clock_net
+        foreach item $branch {
+            set_aside {*}$item
+        }
+        puts "ECO port register $port_name: no branch kept"
+        continue
+    }
+    $delay swapMaster [[ord::get_db] findMaster $kept]
+    lappend port_branches [format "%s %s %s%s, port %.3f>%.3f, clock %.3f>%.3f" $port_name $cell_name \
+        [string map {sky130_fd_sc_hd__ ""} $kept] [expr {$inversions % 2 ? " and an inverter" : ""}] \
+        $port_slack $kept_port $start_arrival $kept_arrival]
+}
+puts "ECO port register branches: [llength $port_branches]"
+foreach line $port_branches {
+    puts "ECO port register branch $line"
+}
 # which frees the path ends of the search (the session stopped on an
 # assertion when slacks were read inside this loop).
 set skew_pins {}
