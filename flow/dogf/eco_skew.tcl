@@ -271,6 +271,145 @@ puts "ECO port register branches: [llength $port_branches]"
 foreach line $port_branches {
     puts "ECO port register branch $line"
 }
+
+#------------------------------------------------------------------------------
+# Insertion: the balancing delay cells above the latest registers
+#------------------------------------------------------------------------------
+# The clock stage pads each early tap with delay cells (clkbuf_pad_*) up to
+# the latest sink of the tree, on placement estimates. Routed, some padded
+# taps end up the latest: in run r20 F3 the clock report's core_clk
+# insertion was 3.041 ns (limit 3.0 ns, late arrivals at the slow corner
+# with the 5% derate), at five labeler registers behind clkbuf_pad_55 and
+# clkbuf_pad_704, two clkbuf_2 in a row. A trial on F3's final database
+# took out the pad above the latest register, one at a time: the first
+# four (pad_704, pad_705, pad_66, pad_706) brought the insertion to 2.999
+# ns with the worst setup slack unchanged (-0.412 ns), and the eleventh
+# (pad_86, a clkdlybuf4s25_1 above pair_label registers) took it to -0.727
+# ns. So while the latest register is later than insertion_target, the
+# pad nearest above it is made shorter (the next of pad_faster, or taken
+# out after a clkbuf_2), and the change is kept only where the worst setup
+# slack stays within insertion_setup_loss of where it was.
+set insertion_target     2.96
+set insertion_setup_loss 0.005
+set insertion_rounds     24
+set pad_faster {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2        ""
+}
+
+# The latest register clock pin: {arrival pin}
+proc latest_register_clock {} {
+    set latest 0.0
+    set latest_pin ""
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    return [list $latest $latest_pin]
+}
+
+# The nearest clock stage pad above a register, through buffers, inverters
+# and clock gates, or ""
+proc pad_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match clkbuf_pad_* [$driver getName]]} {
+            return $driver
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc short_master {name} {
+    return [expr {$name eq "" ? "out" : [string map {sky130_fd_sc_hd__ ""} $name]}]
+}
+
+set insertion_changes {}
+set insertion_tried {}
+set setup_start [sta::time_sta_ui [sta::worst_slack_cmd max]]
+lassign [latest_register_clock] latest latest_pin
+puts [format "ECO insertion start: latest register clock %.3f ns at %s, setup %.3f ns" \
+    $latest [get_full_name $latest_pin] $setup_start]
+for {set round 0} {$round < $insertion_rounds && $latest > $insertion_target} {incr round} {
+    set cell_name [get_full_name [get_cells -of_objects $latest_pin]]
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $cell_name]]
+    set pad [expr {$inst eq "NULL" ? "" : [pad_above $inst]}]
+    if {$pad eq "" || [$pad getName] in $insertion_tried} {
+        puts "ECO insertion stops at $cell_name: [expr {$pad eq "" ? "no pad above it" : "[$pad getName] tried already"}]"
+        break
+    }
+    set pad_name [$pad getName]
+    lappend insertion_tried $pad_name
+    set master [[$pad getMaster] getName]
+    if {![dict exists $pad_faster $master]} {
+        puts "ECO insertion stops at $pad_name: no shorter cell than $master"
+        break
+    }
+    set faster [dict get $pad_faster $master]
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set pad_net  [clock_output_net $pad]
+    set feed_net [[$pad findITerm A] getNet]
+    set loads {}
+    if {$faster ne ""} {
+        $pad swapMaster [[ord::get_db] findMaster $faster]
+    } else {
+        # Taken out: its loads join its input net.
+        set loads [lmap iterm [$pad_net getITerms] {expr {[$iterm getInst] ne $pad ? $iterm : [continue]}}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $feed_net
+        }
+    }
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    lassign [latest_register_clock] new_latest new_pin
+    if {$setup_after < $setup_before - $insertion_setup_loss} {
+        if {$faster ne ""} {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $pad_net
+            }
+        }
+        puts [format "ECO insertion %s %s>%s not kept: setup %.3f>%.3f ns" $pad_name \
+            [short_master $master] [short_master $faster] $setup_before $setup_after]
+        break
+    }
+    if {$faster eq ""} {
+        set_aside $pad $pad_net
+    }
+    lappend insertion_changes [format "%s %s>%s (%.3f>%.3f ns, setup %.3f>%.3f ns)" $pad_name \
+        [short_master $master] [short_master $faster] $latest $new_latest $setup_before $setup_after]
+    set latest $new_latest
+    set latest_pin $new_pin
+}
+puts [format "ECO insertion pads changed: %d, latest register clock %.3f ns at %s" \
+    [llength $insertion_changes] $latest [get_full_name $latest_pin]]
+foreach line $insertion_changes {
+    puts "ECO insertion $line"
+}
+# The path ends are read out first: a slack query can update the timing,
 # which frees the path ends of the search (the session stopped on an
 # assertion when slacks were read inside this loop).
 set skew_pins {}
