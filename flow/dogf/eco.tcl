@@ -402,16 +402,21 @@ proc antenna_report_pins {report_file} {
     return $found
 }
 
-# A net that breaks the antenna rule although diodes stand on it from an
-# earlier repair gets a buffer beside its violating gate pin instead of
-# another diode: the buffer's output then drives the short wire to the pin,
-# and the long wire ends at the buffer's input, where the net's diodes
-# stand. In run r20 F3 net23001 to u_bank4's addr0[4] kept breaking the met3
+# An SRAM input pin whose net breaks the antenna rule although diodes stand
+# on it from an earlier repair gets a buffer beside it instead of another
+# diode: the buffer's output then drives the short wire to the pin, and the
+# long wire ends at the buffer's input, whose gate (0.2475 um2 on a buf_4)
+# is four times the 0.06 um2 that the flow's LEF copy gives an SRAM input.
+# In run r20 F3 net23001 to u_bank4's addr0[4] kept breaking the met3
 # side-area rule (459.20 against 400) through five rounds with 15 diodes:
 # the router joined them and the driver's met4 to the pin's 16 um met3 piece
-# only above met3, so no diode protected that piece. Clock nets and clock
-# pins are left to the diodes, since a buffer there would change the tree,
-# and so is a pin whose setup slack could not take a buffer's delay.
+# only above met3, so no diode protected that piece. Run r21 I buffered
+# standard cell pins the same way, and the violation moved to the buffer's
+# input, whose gate is no larger: 5 of the 6 nets left after its last round
+# ended at such a buffer, some after a chain of three. So only SRAM (block)
+# pins are buffered. Clock nets and clock pins are left to the diodes, since
+# a buffer there would change the tree, and so is a pin whose setup slack
+# could not take a buffer's delay.
 set antenna_buffer_master sky130_fd_sc_hd__buf_4
 set antenna_buffer_slack  0.5
 proc buffer_antenna_pins {report_file} {
@@ -437,7 +442,7 @@ proc buffer_antenna_pins {report_file} {
         if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
             flow_error "antenna report names $pin_name on $net_name, not a pin of that net"
         }
-        if {[[$inst getMaster] getName] eq $diode_master || ![$iterm isInputSignal]
+        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]
             || [$net getSigType] eq "CLOCK" || [clock_port_property $iterm is_clock]} {
             continue
         }
