@@ -995,6 +995,41 @@ proc release_trunk_nets {records} {
     return [dict size $released]
 }
 
+# Signal nets that the round's route left in markers are routed again from
+# a new global route: run r21 I left 30 markers (shorts and spacing at
+# u_bank1's and u_bank2's edges, on the nets of two slew buffers that round
+# 0 built) unchanged from round 1 to round 5, since the later rounds routed
+# only the nets whose pins had changed, and the router's own repair of the
+# markers, in the same place, failed each time. Called once the incremental
+# route is open: each such net loses its wire and is marked for the global
+# router by connecting one of its pins again. Clock nets (the trunk under
+# its rule and the leaves) and the supplies are left to release_trunk_nets,
+# the detailed router and the grid.
+proc reroute_marker_nets {records} {
+    global trunk_rule
+    set nets {}
+    foreach record $records {
+        foreach net [lindex $record 0] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]
+                || [$net getNonDefaultRule] eq $trunk_rule} {
+                continue
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    return [dict keys $nets]
+}
+
 if {$eco_round == 0} {
     set stage_start $eco_start
 } elseif {$eco_phase eq "route"} {
@@ -1202,6 +1237,8 @@ if {$antenna_nets > 0} {
 # antenna-only round leaves them as they are.
 global_connect
 open_incremental_route $before
+set marker_nets [reroute_marker_nets [marker_records $round_prefix.drc.rpt]]
+puts "ECO round $eco_round signal nets in markers routed again: [llength $marker_nets] [lrange $marker_nets 0 9]"
 if {$antenna_only} {
     puts "ECO round $eco_round antenna-only repair: no timing or design-rule repair"
     set rerouted [destroy_changed_wires $before]
