@@ -264,6 +264,41 @@ proc route_trunk_nets_alone {nets} {
     return [lmap net $targets {$net getName}]
 }
 
+# The signal nets in markers, once the incremental route has ended, are
+# routed again alone on the signal layers, with every other net held apart
+# as for the trunk: in run r21 K the incremental route gave the two slew
+# buffer nets of run I's markers the same route again, over u_bank1 and
+# u_bank2 on met3 (their loads stand beyond the SRAMs from their buffers),
+# and the detailed router left the same shorts with the SRAMs.
+proc route_signal_nets_alone {names} {
+    set targets {}
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            lappend targets $net
+        }
+    }
+    if {![llength $targets]} {
+        return {}
+    }
+    set keep {}
+    foreach net $targets {
+        dict set keep [$net getName] 1
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
+    set held [hold_nets_apart $keep]
+    global_route -allow_congestion
+    restore_held_nets $held
+    foreach net $targets {
+        if {![llength [$net getGuides]]} {
+            flow_error "net [$net getName] has no guides after its route alone"
+        }
+    }
+    return [lmap net $targets {$net getName}]
+}
+
 # Runs after each incremental route: the trunk nets among the given nets are
 # routed again on the clock layers, and listed.
 proc report_trunk_reroute {label nets} {
@@ -1244,6 +1279,7 @@ if {$antenna_only} {
     set rerouted [destroy_changed_wires $before]
     global_route -end_incremental -allow_congestion
     report_trunk_reroute "round $eco_round" $rerouted
+    puts "ECO round $eco_round signal nets in markers routed alone: [route_signal_nets_alone $marker_nets]"
     save_stage $round_prefix.round[expr {$eco_round + 1}].odb
     puts $status again
     close $status
@@ -1264,6 +1300,7 @@ global_connect
 set rerouted [destroy_changed_wires $before]
 global_route -end_incremental -allow_congestion
 report_trunk_reroute "round $eco_round" $rerouted
+puts "ECO round $eco_round signal nets in markers routed alone: [route_signal_nets_alone $marker_nets]"
 save_stage $round_prefix.round[expr {$eco_round + 1}].odb
 puts $status again
 close $status
