@@ -63,3 +63,7 @@ r19_D2,5575f01,eco_round3,-0.467,-17.281,0.079,,,,run D carried on from a new ro
 r20_G,9264069,route,,,,,24,,r19 D's clock database with the global route stage holding the clock-stage trunk diodes and their cells FIRM through its legalisations: 896 of 896 still abut (r19 D 857); route_clock trunk antenna nets 2 (rib_44 and rib_60; r19 D rib_44 and rib_113); route markers 24 (r19 D 29); not run further
 r20_F,3ba2452,final,-0.400,-21.084,0.081,,0,,r19 D's route then the ECO with trunk nets routed again globally on met3-met4 and earlier DRT-1231 cells cleared before each route: one DRT-1231 stop in the stage (D2 one a round); trunk below met3 490.51 um (r18 B 2471.91); signoff FAIL antenna (1 net at an SRAM address pin) electrical (15 slew pins; SRAM dout1[4] 42.28 fF) clocks (7 obj_clk leaf pins 175.87 ps at tt; a diode left on the leaf net) and open slack (setup -0.400; meas_ready pin budget -0.097); runs/r20_F_signoff.csv
 r20_F3,e82e4ba,final,-0.412,-14.822,0.081,,0,,r19 D's route then main's ECO at 385f109 (slew and capacitance buffers; diodes moved with the far register): signoff --only antenna electrical slack clocks: electrical and clocks pass; antenna 1 net (as F); slack open (setup -0.412; meas_ready -0.090); trunk below met3 443.77 um; core_clk insertion 3.041 ns
+r21_H,45d3048,eco,-0.415,-14.180,0.078,,,,r20 G's build folder at main's head: route_clock rerun by make gave a byte-identical database so the route stamp held; ECO stopped by hand in round 2 (round 1 figures) once run I carried main's fixes
+r21_I,96071f2,final,-0.469,-13.227,0.080,,30,,G's route with main's ECO plus antenna buffers at every diode-carrying violating pin and the port register's own clock branch: signoff FAIL antenna (6 nets; 5 at antenna buffer inputs) electrical (2 slew pins 0.778 ns) routing (30 markers and 4 shorts on two round-0 slew buffer nets at u_bank1 and u_bank2) lvs (the same shorts) and open slack (setup -0.469 only; meas_ready meets); clocks pass; runs/r21_I_signoff.csv
+r21_J,da8b591,eco,-0.407,-10.564,0.080,,,,as I plus shorter balancing pads above the latest registers: round 0 changed 11 pads (latest register clock 3.005 to 2.964 ns estimated; setup held); stopped by hand in round 4 (round 3 figures) for run K
+r21_K,104e72c,final,-0.411,-10.757,0.078,,0,,G's route with main's ECO (c7fdb59 then 7c60097 from round 1's repair and 104e72c from round 3's): port register branch; 11 insertion pads shortened; antenna buffers at SRAM pins only; marker nets routed again alone: partial signoff antenna electrical clocks routing parasitics lvs pass and slack open (setup -0.411 only); clock report pass (core_clk 2.981 ns 0.469 ns); trunk below met3 695.69 um; drc and other groups not run

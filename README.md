@@ -28,26 +28,36 @@ manufacturability check fails on the clock trunk's wire below met3.
 open item.
 
 **Run r20** (runs/r20_trunk_reroute.rst) took the ECO's trunk nets onto
-met3 and met4: each trunk net that an ECO round routes again gets a global
-route of its own on the clock layers, as the route_clock stage gives the
-trunk. Run F ran that ECO (3ba2452) on run r19 D's route through `make
-signoff`: trunk wire below met3 fell to 490.51 um (r18 B: 2,471.91 um),
-and the register pin that lost its access point in every round stopped the
-route once instead of once a round. The sign-off found routing, DRC, LVS,
-parasitics and the grid clean, but four checks failed that r18 B passed:
-clock pin slew (a diode left on an obj_clk leaf net), slew and capacitance
-(pins that no size of their driver mends), one antenna break after the
-last round, and the meas_ready pin budget (-0.097 ns, its register's clock
-0.178 ns later than in r18 B); the clock report's core_clk insertion was
-3.041 ns against 3.0 ns. Main's ECO has a fix for each of the first two,
-and run F3 ran it on the same route: the sign-off's electrical and clocks
-checks pass there (a partial run of four groups), the antenna break and
-meas_ready (-0.090 ns) remain, setup is -0.412 ns, and the trunk wire below
-met3 is 443.77 um. Main's
-head has not run from a clean checkout: its global route stage (the clock
-diodes held to their cells, run r20 G) and route_clock stage were run only
-to the route. The figures below name their run; r18 B stays the last
-sign-off with only the slack open, and runs/signoff.csv and views/ are its.
+met3 and met4 (trunk wire below met3 443.77 um in run F3, against 2,471.91
+um in r18 B), and found four new sign-off failures in run F, two of which
+main's ECO then cleared (clock pin slew, slew and capacitance).
+
+**Run r21** (runs/r21_eco_clock_antenna.rst) ran main's flow from run r20
+G's route, whose stages' content stamps equal main's, and added four ECO
+steps: a buffer at an SRAM input whose diodes don't protect it (the
+antenna break at u_bank4's addr0[4] in F and F3), a clock branch of its
+own for the register of a failing output port (meas_ready), shorter
+balancing pads above the latest registers while setup holds (core_clk
+insertion), and a new route, alone, for signal nets that a round's route
+leaves in markers. Run I (96071f2, the first two steps, with buffers at
+every pin) went through `make signoff`: meas_ready met its budget and the
+clocks check passed, but antenna buffers at standard cell pins only moved
+those violations to the buffers' inputs (6 nets), two of round 0's slew
+buffer nets were routed over SRAMs on met3 (30 markers in every round,
+routing and LVS failing on them), and 2 slew pins were left. The buffers
+are now kept to SRAM pins and the marker nets are routed again.
+Run K ran main's ECO (c7fdb59, then 7c60097 and 104e72c, committed while
+it ran and checked out before the repair sessions they change) on the same
+route. Its partial sign-off (antenna, parasitics, electrical, slack,
+clocks, routing, lvs) passes every group but the labeler's setup (-0.411
+ns), meas_ready meets its budget, and the clock report passes (core_clk
+insertion 2.981 ns, skew 0.469 ns); the manufacturability check still
+fails on the trunk wire below met3 (695.69 um) and the reserved-track SRAM
+stubs (320 shapes). K's drc group, the other sign-off groups, hand-off
+views, scan and reset checks were not run, and main's head has not run
+from a clean checkout.
+The figures below name their run; r18 B stays the last sign-off with only
+the slack open, and runs/signoff.csv and views/ are its.
 
 ## Targets and results
 
@@ -83,6 +93,15 @@ Runs behind the figures:
   385f109 (worktree commit e82e4ba), `make gds` and `signoff run --only
   antenna,electrical,slack,clocks`. **r20 G**: r19 D's clock database, main's
   global route stage at 9264069, route_clock and route.
+- **r21 I**: r20 G's build folder (its stages' content stamps equal main's),
+  then the ECO at 96071f2, `make release-views` and `make signoff THREADS=7
+  SIGNOFF_ARGS=--record` in a worktree (runs/r21_eco_clock_antenna.rst; its
+  figures in runs/r21_I_signoff.csv). **r21 K**: the same start, the ECO of
+  c7fdb59 to round 1's route, of 7c60097 for round 1's and 2's repair
+  sessions and of 104e72c from round 3's on (the steps changed between
+  sessions of one stage, section 6 of the record), then `signoff run --only
+  antenna,electrical,slack,clocks,routing,lvs,parasitics` and the clock
+  report and manufacturability check run directly on its final database.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -90,31 +109,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452 |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.081 ns (r15 H: -0.025 ns at ff) | r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns | r18 B, 4b99836; r20 F, 3ba2452 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I and K meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.940 ns, 0.470 ns routed (clock report); r20 F: 3.041 ns, 0.518 ns | r18 B, 4b99836; r20 F, 3ba2452 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.579 ns, 0.135 ns routed; r20 F: 1.676 ns, 0.203 ns | r18 B, 4b99836; r20 F, 3ba2452 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.981 ns, 0.469 ns routed (clock report, r21 K); r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.601 ns, 0.120 ns routed (r21 K); r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I and K meet (clocks check) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns, left by the route after the last slew repair; r21 K meets | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
 | Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
 | Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
 | Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 443.77 um in 250 shapes in r20 F3, 490.51 um in 277 in r20 F (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2, now that the trunk nets the ECO routes again get a global route on met3 and met4 (r19 D2 after round 3: 1,572.29 um); pin access stacks are counted apart | r20 F3, e82e4ba; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock trunk below met3 | none | 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
 | Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 323 signal wire shapes on tracks that cross an SRAM (r18 B: 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | clean, r18 B and r20 F (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836; r20 F, 3ba2452 |
-| DRC | clean | clean, r18 B and r20 F (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | clean, r18 B and r20 F (release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836; r20 F, 3ba2452 |
-| Antennas | none | none, after the ECO's antenna-only round (r20 F and F3: 1 net at an SRAM address pin after the last round; r17 P: 1 net, a clock gate copy's scan-enable pin; release: 114 nets) | r18 B, 4b99836; r20 F, 3ba2452 |
+| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | clean, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | clean, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | clean, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | none in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -187,26 +206,33 @@ register off the leaf net; the global route stage holds the clock stage's
 diodes and their cells FIRM through its legalisations (896 of 896 still
 abut in run G, against 857 in r19 D).
 
+Since run r21 (runs/r21_eco_clock_antenna.rst): an SRAM input whose
+diodes don't protect it gets a buffer beside it; a failing output port's
+register gets a clock branch of its own (meas_ready meets its budget in
+runs I and K); the ECO shortens the clock stage's balancing pads above the
+latest registers while setup holds (core_clk insertion 2.981 ns in K);
+signal nets that a round's route leaves in markers are routed again alone
+(K's routes from round 4 on ended with no marker).
+
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- Setup -0.323 ns on 94 labeler endpoints (node_label to pair_label):
+- Setup -0.323 ns on 94 labeler endpoints in r18 B (r21 K -0.411 ns on 102; node_label to pair_label):
   about twenty cells of labeler logic and 0.28 ns of clock derate on launch
   and capture clocks that part high in the tree. Five attempts missed it
   (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
   from the clock tree or the placement.
-- Main's head has not run from a clean checkout. Run r20 F ran the ECO of
-  3ba2452 on r19 D's route through `make signoff`; F3 ran main's ECO on the
-  same route; main's global route stage ran in G to the route.
-- Run r20 F's sign-off failed four checks that r18 B passed (clock pin
-  slew, slew and capacitance, one antenna net, and meas_ready's pin budget
-  at -0.097 ns); with main's ECO (run F3) the first two pass, and the
-  antenna net and meas_ready (-0.090 ns) remain. meas_ready's register is clocked 0.178 ns
-  later than in r18 B, partly through the rib net that the ECO routed again
-  and partly along the trunk, whose nets carry the clock stage's diodes.
-- Clock trunk wire below met3: 490.51 um in r20 F, on the detailed router's
-  joins of met3 to the trunk's pins through met1 and met2, which the global
-  route on met3 and met4 does not bind; the router has no layer range per
-  net.
+- Main's head has not run from a clean checkout. Run r21 K ran main's ECO
+  on run r20 G's route (the stages before it have main's content stamps),
+  with two of its steps committed while it ran; its sign-off was partial
+  (no drc group, hand-off views, scan or reset check on its netlist).
+- Clock trunk wire below met3: 695.69 um in r21 K (514.61 um in r21 I), on
+  the detailed router's joins of met3 to the trunk's pins through met1 and
+  met2, which the global route on met3 and met4 does not bind; the router
+  has no layer range per net.
+- The ECO ends after its antenna-only round whatever that round's route
+  leaves: in r21 I two slew pins (0.778 ns) stayed. Antenna buffers stand
+  only at SRAM pins; at standard cell pins, buffers moved the violation to
+  the buffer's input (r21 I).
 - Reserved tracks: the met4 stubs to the SRAMs' top and bottom edge pins
   lie in reserved tracks that cross an SRAM. A via from met3 onto such a
   pin inside the macro does not fit the kit's rules (the via's met3 would
