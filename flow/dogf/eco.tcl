@@ -1136,8 +1136,12 @@ if {$eco_round == 0} {
 # trial P) one net stayed over the limit at a clock gate copy's scan-enable
 # pin. So when that round still has antenna violations, one more round
 # (last_round) follows that adds only diodes and antenna buffers
-# (buffer_antenna_pins), with no timing or design-rule repair, routes again
-# and ends the stage whatever it finds.
+# (buffer_antenna_pins) and mends slew on the routed parasitics
+# (upsize_slew_drivers), with no timing repair, routes again and ends the
+# stage whatever it finds. The slew mending is there because the route of
+# the last repair round also makes slew misses on the nets it routes: in run
+# r22 L round 3's repair left 0 of its 6 slew pins, and round 4's route came
+# back with 16, which the antenna-only round left as they were.
 set last_repair_round 4
 set last_round [expr {$last_repair_round + 1}]
 set round_prefix [file rootname $eco_result]
@@ -1210,7 +1214,8 @@ set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO round $eco_round antenna_nets $antenna_nets slew_pins $slew_pins capacitance_pins $cap_pins setup_wns_ns $setup_wns hold_wns_ns $hold_wns"
 set antenna_only [expr {$eco_round == $last_repair_round}]
 if {($antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $setup_wns >= 0 && $hold_wns >= 0)
-    || $eco_round == $last_round || ($antenna_only && $antenna_nets == 0)} {
+    || $eco_round == $last_round
+    || ($antenna_only && $antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0)} {
     # The result is the routed database itself, with its fillers.
     apply_padding
     check_placement -verbose
@@ -1226,9 +1231,7 @@ set before  [signal_net_pins]
 set masters [cell_masters]
 # Trunk nets in this round's markers are released for the next route.
 puts "ECO round $eco_round trunk nets in markers set ROUTED: [release_trunk_nets [marker_records $round_prefix.drc.rpt]]"
-if {!$antenna_only} {
-    upsize_slew_drivers 0.9
-}
+upsize_slew_drivers 0.9
 
 # The diode repair legalises its diodes itself, so every routed cell is
 # locked while it runs. Diodes on trunk nets stay: a trunk net that gets one
@@ -1269,13 +1272,15 @@ if {$antenna_nets > 0} {
 
 # Slew, capacitance, setup and hold on the round's extracted parasitics,
 # with the test ports released as in the change (eco_timing.tcl). The
-# antenna-only round leaves them as they are.
+# antenna-only round leaves them to the routed slew mending above.
 global_connect
 open_incremental_route $before
 set marker_nets [reroute_marker_nets [marker_records $round_prefix.drc.rpt]]
 puts "ECO round $eco_round signal nets in markers routed again: [llength $marker_nets] [lrange $marker_nets 0 9]"
 if {$antenna_only} {
-    puts "ECO round $eco_round antenna-only repair: no timing or design-rule repair"
+    puts "ECO round $eco_round antenna-only repair: no timing repair"
+    puts "ECO round $eco_round cells new or resized: [legalise_changed_cells $masters]"
+    global_connect
     set rerouted [destroy_changed_wires $before]
     global_route -end_incremental -allow_congestion
     report_trunk_reroute "round $eco_round" $rerouted
