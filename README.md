@@ -24,7 +24,7 @@ run r17's, and the ECO's new antenna-only round took the last antenna net.
 The sign-off finds routing, DRC, LVS, antennas, parasitics, clocks and
 electrical clean; setup (-0.323 ns) stays open, and the project's
 manufacturability check fails on the clock trunk's wire below met3.
-`views/` holds run r18 B's LEF and Liberty. `signoff/pending` lists every
+`views/` now holds run r22 M's LEF and Liberty. `signoff/pending` lists every
 open item.
 
 **Run r20** (runs/r20_trunk_reroute.rst) took the ECO's trunk nets onto
@@ -56,8 +56,24 @@ fails on the trunk wire below met3 (695.69 um) and the reserved-track SRAM
 stubs (320 shapes). K's drc group, the other sign-off groups, hand-off
 views, scan and reset checks were not run, and main's head has not run
 from a clean checkout.
-The figures below name their run; r18 B stays the last sign-off with only
-the slack open, and runs/signoff.csv and views/ are its.
+
+**Run r22** (runs/r22_eco_slew_round.rst) ran main's flow through `make
+signoff` on the same route (not a clean checkout: the stages from synthesis
+to the route ran in runs r19 D and r20 G and carry main's content stamps).
+Run L (2c6b65f, in the main checkout) failed electrical on 16 slew pins
+that round 4's route made after the last slew repair, and `rebuilt`, since
+views/ had not been released from it. The antenna-only round now mends
+slew on the routed parasitics too (6a2b0ad). Run M (6a2b0ad: L's ECO with
+rounds 4 and 5 run again, then `make release-views` and `make signoff
+SIGNOFF_ARGS=--record`) gave **SIGNOFF OPEN with only the slack open**
+(setup -0.454 ns on 110 labeler endpoints): routing, DRC, LVS, antennas,
+electrical, clocks and every other group pass, meas_ready meets its
+budget, and the scan, reset, Liberty and LEF checks and the clock report
+(core_clk 2.981 ns, skew 0.469 ns) pass (the lock check, N/A in M's
+worktree, passed in L in the main checkout). The manufacturability check
+fails on the trunk wire below met3 (621.92 um) and the reserved-track SRAM
+stubs (320). runs/signoff.csv and views/ are M's. The figures below name
+their run.
 
 ## Targets and results
 
@@ -79,8 +95,7 @@ Runs behind the figures:
 - **r18 B**: a fresh clone's `make route` at c53250b (8 threads) to the
   global route, that build folder in a worktree at 4b99836, then `make route
   THREADS=14`, `make release-views THREADS=14` and `make signoff THREADS=14
-  SIGNOFF_ARGS=--record` (runs/r18_antenna_round.rst). runs/signoff.csv
-  holds this run's figures.
+  SIGNOFF_ARGS=--record` (runs/r18_antenna_round.rst).
 - **r19 D**: r18 B's build folder, the clock, global route and route_clock
   stages again at b80b1fc (8 threads), the route and the ECO at d61b552 (14
   threads), stopped in the ECO's round 3; D2 carried it on from a new
@@ -102,6 +117,14 @@ Runs behind the figures:
   sessions of one stage, section 6 of the record), then `signoff run --only
   antenna,electrical,slack,clocks,routing,lvs,parasitics` and the clock
   report and manufacturability check run directly on its final database.
+- **r22 L**: r21 H's build folder up to the route (main's content stamps),
+  then `make signoff SIGNOFF_ARGS=--record` at 2c6b65f in the main
+  checkout (8 threads); its own checks did not run (the checkout changed
+  under make, runs/r22_eco_slew_round.rst section 2; its figures in
+  runs/r22_L_signoff.csv). **r22 M**: L's build folder, the ECO's round 4
+  repair and round 5 again with 6a2b0ad's eco.tcl, then `make
+  release-views` and `make signoff SIGNOFF_ARGS=--record` in a worktree at
+  6a2b0ad. runs/signoff.csv holds M's figures.
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -109,31 +132,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | -0.323 ns on 94 of 18,550 endpoints (labeler to pair_label); r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.081 ns (r15 H: -0.025 ns at ff) | r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I and K meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r22 M -0.454 ns on 110 of 18,550 endpoints (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K and r22 M meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.981 ns, 0.469 ns routed (clock report, r21 K); r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.601 ns, 0.120 ns routed (r21 K); r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I and K meet (clocks check) | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns, left by the route after the last slew repair; r21 K meets | r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r18 B |
-| Power | recorded | 139.2 mW at tt_025C_1v80 | r18 B |
-| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r18 B, 4b99836 |
-| Clock trunk below met3 | none | 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | clean, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | clean, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | clean, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Antennas | none | none in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.981 ns, 0.469 ns routed (clock report, r22 M and r21 K); r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.602 ns, 0.122 ns routed (r22 M); r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K and r22 M meet (clocks check) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K and r22 M meet | r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r22 M, r18 B |
+| Power | recorded | 139.4 mW at tt_025C_1v80 (r18 B 139.2 mW) | r22 M, 6a2b0ad |
+| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Clock trunk below met3 | none | 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | clean, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | clean, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | clean, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | none in r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -214,25 +237,36 @@ latest registers while setup holds (core_clk insertion 2.981 ns in K);
 signal nets that a round's route leaves in markers are routed again alone
 (K's routes from round 4 on ended with no marker).
 
+Since run r22 (runs/r22_eco_slew_round.rst): the ECO's antenna-only round
+also sizes up or buffers the drivers of slow pins on the routed
+parasitics, and ends the stage early only with no antenna, slew or
+capacitance miss (run M: 16 slew pins after round 4's route, 0 after
+round 5). Run M's `make signoff` leaves only the slack open, with the
+clock report, scan, reset, Liberty and LEF checks passing.
+
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- Setup -0.323 ns on 94 labeler endpoints in r18 B (r21 K -0.411 ns on 102; node_label to pair_label):
+- Setup -0.454 ns on 110 labeler endpoints in r22 M (r18 B -0.323 ns on 94, r21 K -0.411 ns on 102; node_label to pair_label):
   about twenty cells of labeler logic and 0.28 ns of clock derate on launch
   and capture clocks that part high in the tree. Five attempts missed it
   (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
   from the clock tree or the placement.
-- Main's head has not run from a clean checkout. Run r21 K ran main's ECO
-  on run r20 G's route (the stages before it have main's content stamps),
-  with two of its steps committed while it ran; its sign-off was partial
-  (no drc group, hand-off views, scan or reset check on its netlist).
-- Clock trunk wire below met3: 695.69 um in r21 K (514.61 um in r21 I), on
-  the detailed router's joins of met3 to the trunk's pins through met1 and
-  met2, which the global route on met3 and met4 does not bind; the router
+- Main's head has not run from a clean checkout (about 6.5 hours here).
+  Run r22 M ran main's ECO on run r20 G's route (the stages before it have
+  main's content stamps), its first four rounds at 2c6b65f (run L) and
+  rounds 4 and 5 at 6a2b0ad, whose change touches only the antenna-only
+  round.
+- Clock trunk wire below met3: 621.92 um in r22 M (695.69 um in r21 K),
+  nearly all on trunk nets that the ECO routes again, among them leaf nets
+  that round 0's useful-skew buffers turn into trunk nets. Routing those
+  nets in detail before the signal nets, even with the neighbours' wires
+  taken away, kept 382.20 um, and with met1 and met2 closed the router did
+  not finish (probes, runs/r22_eco_slew_round.rst section 4); the router
   has no layer range per net.
-- The ECO ends after its antenna-only round whatever that round's route
-  leaves: in r21 I two slew pins (0.778 ns) stayed. Antenna buffers stand
-  only at SRAM pins; at standard cell pins, buffers moved the violation to
-  the buffer's input (r21 I).
+- The ECO ends after the route that follows its antenna-only round
+  whatever that route leaves (no miss in r22 M). Antenna buffers stand only
+  at SRAM pins; at standard cell pins, buffers moved the violation to the
+  buffer's input (r21 I).
 - Reserved tracks: the met4 stubs to the SRAMs' top and bottom edge pins
   lie in reserved tracks that cross an SRAM. A via from met3 onto such a
   pin inside the macro does not fit the kit's rules (the via's met3 would
