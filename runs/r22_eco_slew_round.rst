@@ -218,6 +218,13 @@ final               695.69 um, 372   clkbuf_spine_7_net 31.87 um (released
                                      to the router in a marker)
 ==================  ===============  ==========================================
 
+Run M's final database, read the same way, has 621.92 um in 345 shapes:
+214.3 um on the six labeler loop clock nets, 270.7 um on ten rib nets
+that the ECO routed again, 63.9 um on the three rib nets of the route
+stage, 36.5 um on obj_clk's root net, 22.0 um on eight balancing pad nets,
+9.9 um on the port branch net and 4.7 um on a tap net (K's
+clkbuf_spine_7_net marker did not occur in M).
+
 Of K's 372 shapes, 224 (500.7 um of wire) touch or come within 2 um of one
 of the net's own pins, and 93 (89.9 um) lie more than 20 um from any: met2
 jogs between met3 pieces, such as clkbuf_rib_113_net's at y = 1,830 to
