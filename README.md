@@ -253,16 +253,19 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   from the clock tree or the placement.
 - Main's head has not run from a clean checkout (about 6.5 hours here).
   Run r22 M ran main's ECO on run r20 G's route (the stages before it have
-  main's content stamps), its first four rounds at 2c6b65f (run L) and
-  rounds 4 and 5 at 6a2b0ad, whose change touches only the antenna-only
-  round.
+  main's content stamps), from round 0 to round 4's route at 2c6b65f
+  (run L) and round 4's repair and round 5 at 6a2b0ad, whose change
+  touches only the antenna-only round.
 - Clock trunk wire below met3: 621.92 um in r22 M (695.69 um in r21 K),
   nearly all on trunk nets that the ECO routes again, among them leaf nets
   that round 0's useful-skew buffers turn into trunk nets. Routing those
   nets in detail before the signal nets, even with the neighbours' wires
   taken away, kept 382.20 um, and with met1 and met2 closed the router did
   not finish (probes, runs/r22_eco_slew_round.rst section 4); the router
-  has no layer range per net.
+  has no layer range per net. Three attempts missed zero: the ECO's
+  moves of signal cells off trunk cells (r19 D), the global route of the
+  ECO's trunk nets alone on met3 and met4 (r20; best figure 443.77 um in
+  r20 F3) and the trunk-first detailed routes of r22's probes.
 - The ECO ends after the route that follows its antenna-only round
   whatever that route leaves (no miss in r22 M). Antenna buffers stand only
   at SRAM pins; at standard cell pins, buffers moved the violation to the
