@@ -27,6 +27,12 @@ M        6a2b0ad    8        L's build folder, copied once L's ECO had ended,
                              content stamp taken again, ``make
                              release-views`` and ``make signoff
                              SIGNOFF_ARGS=--record``
+N        8b0ccc7    8        M's build folder copied to the main checkout's
+                             build folder; ``make signoff
+                             SIGNOFF_ARGS=--record`` ran the sign-off stage
+                             only (every flow stage's content stamp equal
+                             to main's head, whose changes since 6a2b0ad
+                             are the run record's)
 P1-P5    (none)     6        probes on run r21 K's round 1 database (the
                              start of K's first route session), no flow
                              change: the trunk nets without wire routed in
@@ -183,6 +189,20 @@ free in the LEF). ``make signoff`` ended with ``SIGN-OFF FAILED:
 check-manufacturing``. views/ now holds M's Liberty (``make
 release-views``); its LEF is unchanged. The routed picture is
 runs/r22_M_final.png.
+
+Run N signed M's database off again in the main checkout at 8b0ccc7
+(3,920 s): make ran no flow stage, and the sign-off gave the same
+figures (runs/signoff.csv came out unchanged) with the lock check passing::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   OPEN  slack        41 of 42 items passed, 332 s
+   PASS  lvs          11 of 11 items passed, 1638 s
+   PASS  drc          3 of 3 items passed, 3092 s
+   SIGNOFF OPEN dogf (not signed off): 29 passed; open: slack; not applicable: frozen, levels, faults, record
+
+Its own checks repeat M's: scan, reset, Liberty, LEF and the clock report
+pass, the manufacturability check fails on the same two items.
 
 M is the first run since r18 B whose sign-off leaves only the slack open,
 now with meas_ready meeting its budget and the core_clk insertion within

@@ -69,3 +69,4 @@ r21_J,da8b591,eco,-0.407,-10.564,0.080,,,,as I plus shorter balancing pads above
 r21_K,104e72c,final,-0.411,-10.757,0.078,,0,,G's route with main's ECO (c7fdb59 then 7c60097 from round 1's repair and 104e72c from round 3's): port register branch; 11 insertion pads shortened; antenna buffers at SRAM pins only; marker nets routed again alone: partial signoff antenna electrical clocks routing parasitics lvs pass and slack open (setup -0.411 only); clock report pass (core_clk 2.981 ns 0.469 ns); trunk below met3 695.69 um; drc and other groups not run
 r22_L,2c6b65f,final,-0.454,-13.9,0.080,,0,,r21 H's build folder up to the route (main's stamps) then make signoff --record in the main checkout: SIGNOFF FAIL electrical (16 slew pins left by round 4's route after the last slew repair; worst 0.795 ns at an a222oi_1) and rebuilt (views/ not released from the run); slack open (setup -0.454 only); drc lvs routing antenna clocks pass; own checks not run (the checkout changed under make); runs/r22_L_signoff.csv
 r22_M,6a2b0ad,final,-0.454,-13.88,0.080,,0,,L's ECO with rounds 4 and 5 again under 6a2b0ad (the antenna-only round mends routed slew) then make release-views and make signoff --record in a worktree: SIGNOFF OPEN (slack only; setup -0.454 on 110 endpoints); scan reset Liberty LEF and clock report pass (core_clk 2.981 ns 0.469 ns); manufacturing fails (trunk below met3 621.92 um in 345 shapes; 320 reserved-track shapes); runs/signoff.csv and views/
+r22_N,8b0ccc7,final,-0.454,-13.88,0.080,,0,,M's build folder in the main checkout: make signoff --record ran only the sign-off stage (flow stamps equal main's head): SIGNOFF OPEN (29 passed incl. lock; slack open); own checks as M (manufacturing fails); runs/signoff.csv unchanged

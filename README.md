@@ -69,8 +69,9 @@ SIGNOFF_ARGS=--record`) gave **SIGNOFF OPEN with only the slack open**
 (setup -0.454 ns on 110 labeler endpoints): routing, DRC, LVS, antennas,
 electrical, clocks and every other group pass, meas_ready meets its
 budget, and the scan, reset, Liberty and LEF checks and the clock report
-(core_clk 2.981 ns, skew 0.469 ns) pass (the lock check, N/A in M's
-worktree, passed in L in the main checkout). The manufacturability check
+(core_clk 2.981 ns, skew 0.469 ns) pass. Run N signed M's database off
+again in the main checkout at 8b0ccc7, where the lock check passes too:
+SIGNOFF OPEN, 29 groups passed, slack open. The manufacturability check
 fails on the trunk wire below met3 (621.92 um) and the reserved-track SRAM
 stubs (320). runs/signoff.csv and views/ are M's. The figures below name
 their run.
@@ -124,7 +125,9 @@ Runs behind the figures:
   runs/r22_L_signoff.csv). **r22 M**: L's build folder, the ECO's round 4
   repair and round 5 again with 6a2b0ad's eco.tcl, then `make
   release-views` and `make signoff SIGNOFF_ARGS=--record` in a worktree at
-  6a2b0ad. runs/signoff.csv holds M's figures.
+  6a2b0ad. runs/signoff.csv holds M's figures. **r22 N**: M's build
+  folder in the main checkout at 8b0ccc7, `make signoff
+  SIGNOFF_ARGS=--record` (the sign-off stage only; the same figures).
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
