@@ -789,6 +789,105 @@ proc buffer_slew_nets {over} {
 }
 
 #------------------------------------------------------------------------------
+# Slow OR cells on failing paths
+#------------------------------------------------------------------------------
+# A wide OR of the kit pulls its internal node up through a stack of three or
+# four p-channel transistors, and at the slow corner that stage is the slowest
+# on the labeler's worst paths: in run r22 M the worst path (node_label to
+# pair_label, -0.454 ns) ran through two or4_4 of 1.163 and 1.191 ns and an
+# or3_4 of 0.806 ns, cells that no larger size speeds up. Such a cell, where
+# it stands on a path with less than slow_or_slack of slack and takes more
+# than slow_or_delay, is rebuilt as two levels of two-input NOR and NAND
+# cells of the same function, whose stacks are two high; the timing repair
+# that follows sizes them. The new cells stand at the old cell's place, and
+# the legalisation after the change finds them free sites.
+set slow_or_slack 0.3
+set slow_or_delay 0.5
+
+# The two-level form of each wide OR as {master_base {new_pin from ...}}
+# steps; "from" is a pin of the old cell or n<k>, the output of step k. The
+# last step drives the old cell's output net.
+proc slow_or_steps {master_name} {
+    if {![regexp {^sky130_fd_sc_hd__(or[34]b*)_[0-9]+$} $master_name -> kind]} {
+        return {}
+    }
+    switch $kind {
+        or4   { return {{nor2 {A A B B}} {nor2 {A C B D}} {nand2 {A n0 B n1}}} }
+        or4b  { return {{nor2 {A A B B}} {nor2b {A C B_N D_N}} {nand2 {A n0 B n1}}} }
+        or4bb { return {{nor2 {A A B B}} {and2 {A C_N B D_N}} {nand2 {A n0 B n1}}} }
+        or3   { return {{nor2 {A A B B}} {nand2b {B n0 A_N C}}} }
+        or3b  { return {{nor2 {A A B B}} {nand2 {A n0 B C_N}}} }
+    }
+    return {}
+}
+
+proc rebuild_slow_or_cells {} {
+    global slow_or_slack slow_or_delay eco_round
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $slow_or_slack] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                set delay [expr {$arrival - $previous}]
+                if {[llength [slow_or_steps $master]] && $delay > $slow_or_delay} {
+                    dict set found [get_full_name $cell] $delay
+                }
+            }
+            set previous $arrival
+        }
+    }
+    set rebuilt {}
+    set index 0
+    dict for {name delay} $found {
+        set inst [[block] findInst $name]
+        set master [[$inst getMaster] getName]
+        regexp {_([0-9]+)$} $master -> size
+        set last_size [expr {$size < 2 ? 2 : ($size > 4 ? 4 : $size)}]
+        set steps [slow_or_steps $master]
+        set pin_nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                dict set pin_nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        lassign [$inst getLocation] x y
+        set outputs {}
+        set last [expr {[llength $steps] - 1}]
+        for {set step 0} {$step <= $last} {incr step} {
+            lassign [lindex $steps $step] base wiring
+            set cell_size [expr {$step == $last ? $last_size : 2}]
+            set new_inst [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__${base}_$cell_size] \
+                eco_or_${eco_round}_${index}_$step]
+            foreach {new_pin from} $wiring {
+                [$new_inst findITerm $new_pin] connect [dict get $pin_nets $from]
+            }
+            if {$step == $last} {
+                set output_net [dict get $pin_nets X]
+            } else {
+                set output_net [odb::dbNet_create [block] eco_ornet_${eco_round}_${index}_$step]
+                dict set pin_nets n$step $output_net
+            }
+            $new_inst setLocation $x $y
+            $new_inst setPlacementStatus PLACED
+            lappend outputs [$new_inst findITerm [expr {$base eq "and2" ? "X" : "Y"}]] $output_net
+        }
+        # The old cell goes before the new cells' outputs take its nets.
+        odb::dbInst_destroy $inst
+        foreach {iterm net} $outputs {
+            $iterm connect $net
+        }
+        lappend rebuilt [format "%s %s %.3f ns" $name [string map {sky130_fd_sc_hd__ ""} $master] $delay]
+        incr index
+    }
+    return $rebuilt
+}
+
+#------------------------------------------------------------------------------
 # Route markers at the clock trunk
 #------------------------------------------------------------------------------
 # The route_clock stage fixes the clock trunk's wires, so the detailed router
@@ -1268,6 +1367,13 @@ if {$antenna_nets > 0} {
     set_placement_padding -masters $diode_master -left 0 -right 0
     puts "ECO round $eco_round diode cells legalised: [legalise_changed_cells $masters]"
     set masters [cell_masters]
+}
+
+# Wide OR cells that this round's parasitics put on failing paths are
+# rebuilt as in the change (eco_timing.tcl), ahead of the timing repair.
+if {!$antenna_only} {
+    set rebuilt_or_cells [rebuild_slow_or_cells]
+    puts "ECO round $eco_round slow OR cells rebuilt: [llength $rebuilt_or_cells] $rebuilt_or_cells"
 }
 
 # Slew, capacitance, setup and hold on the round's extracted parasitics,

@@ -52,6 +52,14 @@ if {[llength $chain_buffers]} {
 }
 
 #------------------------------------------------------------------------------
+# Slow OR cells
+#------------------------------------------------------------------------------
+# Wide OR cells on failing paths are rebuilt as two-level NOR and NAND logic
+# (rebuild_slow_or_cells, eco.tcl); the repairs below size the new cells.
+set rebuilt_or_cells [rebuild_slow_or_cells]
+puts "ECO slow OR cells rebuilt: [llength $rebuilt_or_cells] $rebuilt_or_cells"
+
+#------------------------------------------------------------------------------
 # Output ports
 #------------------------------------------------------------------------------
 # The placement stage puts each output port's buffer at its pin. Where the
