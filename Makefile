@@ -116,7 +116,8 @@ clean:
 #------------------------------------------------------------------------------
 # Verification
 #------------------------------------------------------------------------------
-.PHONY: model cases-current check-reset check-reset-bad signoff-function signoff-early ci
+.PHONY: model cases-current check-reset check-reset-bad check-cell-rebuild check-cell-rebuild-bad \
+        signoff-function signoff-early ci
 
 # Reference model self-checks
 model:
@@ -139,6 +140,18 @@ check-reset-bad: $(SYNTH_DIR)/$(DESIGN).v
 	! NETLIST=build/reset_bad/$(DESIGN).v scripts/check_reset.sh build/reset_bad > build/reset_bad/run.log 2>&1
 	grep -q "^RESET CHECK FAIL" build/reset_bad/run.log
 
+# The ECO's two-level forms of slow cells compute their cells' functions
+check-cell-rebuild:
+	python3 tests/check_cell_rebuild.py flow/dogf/eco.tcl
+
+# The same check must fail on a form with two inputs swapped
+check-cell-rebuild-bad:
+	@mkdir -p build/cell_rebuild_bad
+	sed -f tests/cases/cell_rebuild_bad.sed flow/dogf/eco.tcl > build/cell_rebuild_bad/eco.tcl
+	! cmp -s flow/dogf/eco.tcl build/cell_rebuild_bad/eco.tcl
+	! python3 tests/check_cell_rebuild.py build/cell_rebuild_bad/eco.tcl > build/cell_rebuild_bad/run.log 2>&1
+	grep -q "^CELL REBUILD CHECK FAIL" build/cell_rebuild_bad/run.log
+
 # Sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
@@ -148,7 +161,8 @@ signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place.odb -j $(THREADS)
 
 # Continuous integration
-ci: model cases-current signoff-function check-reset check-reset-bad ci-place check-scan check-scan-bad \
+ci: model cases-current check-cell-rebuild check-cell-rebuild-bad signoff-function check-reset check-reset-bad \
+    ci-place check-scan check-scan-bad \
     check-pin-order check-pin-order-bad signoff-early
 
 #------------------------------------------------------------------------------
@@ -207,7 +221,7 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@"; \
 	env $$eco ECO_ROUND=0 $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_0.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/eco_0.log; exit 1; }; \
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6; do \
 	  for attempt in 1 2 3 4 5; do \
 	    env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route_$$attempt.log 2>&1 \
 	      || { tail -30 $(LOG_DIR)/eco_$${round}_route_$$attempt.log; exit 1; }; \
@@ -222,7 +236,7 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = again || break; \
 	done; \
 	test -f $@ || { echo "eco: no database after the last round"; exit 1; }; \
-	cat $(LOG_DIR)/eco_0.log $(LOG_DIR)/eco_[1-5]_*.log > $(LOG_DIR)/eco.log; \
+	cat $(LOG_DIR)/eco_0.log $(LOG_DIR)/eco_[1-6]_*.log > $(LOG_DIR)/eco.log; \
 	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 
 $(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/dogf/routed.tcl constraints/func.sdc))

@@ -29,6 +29,15 @@ set eco_round  $::env(ECO_ROUND)
 set eco_phase  [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "route"}]
 set eco_clock  [clock seconds]
 
+# The setup repairs aim this far above zero. A repair sees the routed
+# parasitics of the nets it leaves alone and placement estimates on the nets
+# it changes, and the route after it comes back slower: in run r22 M each
+# round's routed setup was 0.10 to 0.16 ns worse than its repair's estimate,
+# and at run r23 O's round 1 the placement estimate of the 272 endpoints
+# within 0.5 ns of failing was 0.096 ns more optimistic than their extracted
+# slack at the median, 0.225 ns at the 90th percentile (0.05 ns before r23).
+set eco_setup_margin 0.15
+
 proc report_step {step} {
     global eco_clock
     set now [clock seconds]
@@ -789,43 +798,62 @@ proc buffer_slew_nets {over} {
 }
 
 #------------------------------------------------------------------------------
-# Slow OR cells on failing paths
+# Slow complex cells on failing paths
 #------------------------------------------------------------------------------
-# A wide OR of the kit pulls its internal node up through a stack of three or
-# four p-channel transistors, and at the slow corner that stage is the slowest
-# on the labeler's worst paths: in run r22 M the worst path (node_label to
-# pair_label, -0.454 ns) ran through two or4_4 of 1.163 and 1.191 ns and an
-# or3_4 of 0.806 ns, cells that no larger size speeds up. Such a cell, where
-# it stands on a path with less than slow_or_slack of slack and takes more
-# than slow_or_delay, is rebuilt as two levels of two-input NOR and NAND
-# cells of the same function, whose stacks are two high; the timing repair
-# that follows sizes them. The new cells stand at the old cell's place, and
-# the legalisation after the change finds them free sites.
-set slow_or_slack 0.3
-set slow_or_delay 0.5
+# Some complex cells of the kit stack three or four transistors in series, or
+# have only a weak size, and at the slow corner they are the slowest stages on
+# the labeler's worst paths, where no larger size speeds them up. In run r22
+# M the worst path (node_label to pair_label, -0.454 ns) ran through two
+# or4_4 of 1.163 and 1.191 ns and an or3_4 of 0.806 ns; once those were
+# rebuilt (run r23 O), the worst path at round 1 ran through an xnor3_2 of
+# 0.957 ns, an a311o_4 of 0.753 ns and a maj3_4 of 0.770 ns, and a222oi_1
+# cells (the kit's only size) took 0.5 to 0.65 ns on others. Such a cell,
+# where it stands on a path with less than slow_cell_slack of slack and takes
+# more than slow_cell_delay, is rebuilt as two levels of smaller cells of the
+# same function, each with stacks of two or three; the timing repair that
+# follows sizes them. The new cells stand at the old cell's place, and the
+# legalisation after the change finds them free sites.
+set slow_cell_slack 0.3
+set slow_cell_delay 0.5
 
-# The two-level form of each wide OR as {master_base {new_pin from ...}}
-# steps; "from" is a pin of the old cell or n<k>, the output of step k. The
-# last step drives the old cell's output net.
-proc slow_or_steps {master_name} {
-    if {![regexp {^sky130_fd_sc_hd__(or[34]b*)_[0-9]+$} $master_name -> kind]} {
+# The two-level form of a cell as steps {master_base {new_pin from ...}};
+# "from" is a pin of the old cell or n<k>, the output of step k. The last
+# step drives the old cell's output net. Each form has the old cell's
+# function (the kit's Liberty functions, checked for every input value by
+# tests/check_cell_rebuild.py).
+proc slow_cell_steps {master_name} {
+    if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_[0-9]+$} $master_name -> kind]} {
         return {}
     }
     switch $kind {
-        or4   { return {{nor2 {A A B B}} {nor2 {A C B D}} {nand2 {A n0 B n1}}} }
-        or4b  { return {{nor2 {A A B B}} {nor2b {A C B_N D_N}} {nand2 {A n0 B n1}}} }
-        or4bb { return {{nor2 {A A B B}} {and2 {A C_N B D_N}} {nand2 {A n0 B n1}}} }
-        or3   { return {{nor2 {A A B B}} {nand2b {B n0 A_N C}}} }
-        or3b  { return {{nor2 {A A B B}} {nand2 {A n0 B C_N}}} }
+        or4    { return {{nor2 {A A B B}} {nor2 {A C B D}} {nand2 {A n0 B n1}}} }
+        or4b   { return {{nor2 {A A B B}} {nor2b {A C B_N D_N}} {nand2 {A n0 B n1}}} }
+        or4bb  { return {{nor2 {A A B B}} {and2 {A C_N B D_N}} {nand2 {A n0 B n1}}} }
+        or3    { return {{nor2 {A A B B}} {nand2b {B n0 A_N C}}} }
+        or3b   { return {{nor2 {A A B B}} {nand2 {A n0 B C_N}}} }
+        xnor3  { return {{xor2 {A A B B}} {xnor2 {A n0 B C}}} }
+        xor3   { return {{xor2 {A A B B}} {xor2 {A n0 B C}}} }
+        maj3   { return {{nand2 {A A B B}} {nand2 {A A B C}} {nand2 {A B B C}} {nand3 {A n0 B n1 C n2}}} }
+        a311o  { return {{nand3 {A A1 B A2 C A3}} {nor2 {A B1 B C1}} {nand2 {A n0 B n1}}} }
+        a222oi { return {{nand2 {A A1 B A2}} {nand2 {A B1 B B2}} {nand2 {A C1 B C2}} {and3 {A n0 B n1 C n2}}} }
     }
     return {}
 }
 
-proc rebuild_slow_or_cells {} {
-    global slow_or_slack slow_or_delay eco_round
+proc output_mterm_name {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            return [$mterm getName]
+        }
+    }
+    error "[$master getName] has no output pin"
+}
+
+proc rebuild_slow_cells {} {
+    global slow_cell_slack slow_cell_delay eco_round
     set found {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                          -slack_max $slow_or_slack] {
+                          -slack_max $slow_cell_slack] {
         set previous ""
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
@@ -834,7 +862,7 @@ proc rebuild_slow_or_cells {} {
                 set cell [get_cells -of_objects $pin]
                 set master [get_property [get_lib_cells -of_objects $cell] name]
                 set delay [expr {$arrival - $previous}]
-                if {[llength [slow_or_steps $master]] && $delay > $slow_or_delay} {
+                if {[llength [slow_cell_steps $master]] && $delay > $slow_cell_delay} {
                     dict set found [get_full_name $cell] $delay
                 }
             }
@@ -848,33 +876,34 @@ proc rebuild_slow_or_cells {} {
         set master [[$inst getMaster] getName]
         regexp {_([0-9]+)$} $master -> size
         set last_size [expr {$size < 2 ? 2 : ($size > 4 ? 4 : $size)}]
-        set steps [slow_or_steps $master]
+        set steps [slow_cell_steps $master]
         set pin_nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
                 dict set pin_nets [[$iterm getMTerm] getName] [$iterm getNet]
             }
         }
+        set output_name [output_mterm_name [$inst getMaster]]
         lassign [$inst getLocation] x y
         set outputs {}
         set last [expr {[llength $steps] - 1}]
         for {set step 0} {$step <= $last} {incr step} {
             lassign [lindex $steps $step] base wiring
             set cell_size [expr {$step == $last ? $last_size : 2}]
-            set new_inst [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__${base}_$cell_size] \
-                eco_or_${eco_round}_${index}_$step]
+            set new_master [[ord::get_db] findMaster sky130_fd_sc_hd__${base}_$cell_size]
+            set new_inst [odb::dbInst_create [block] $new_master eco_cell_${eco_round}_${index}_$step]
             foreach {new_pin from} $wiring {
                 [$new_inst findITerm $new_pin] connect [dict get $pin_nets $from]
             }
             if {$step == $last} {
-                set output_net [dict get $pin_nets X]
+                set output_net [dict get $pin_nets $output_name]
             } else {
-                set output_net [odb::dbNet_create [block] eco_ornet_${eco_round}_${index}_$step]
+                set output_net [odb::dbNet_create [block] eco_cellnet_${eco_round}_${index}_$step]
                 dict set pin_nets n$step $output_net
             }
             $new_inst setLocation $x $y
             $new_inst setPlacementStatus PLACED
-            lappend outputs [$new_inst findITerm [expr {$base eq "and2" ? "X" : "Y"}]] $output_net
+            lappend outputs [$new_inst findITerm [output_mterm_name $new_master]] $output_net
         }
         # The old cell goes before the new cells' outputs take its nets.
         odb::dbInst_destroy $inst
@@ -1241,7 +1270,11 @@ if {$eco_round == 0} {
 # the last repair round also makes slew misses on the nets it routes: in run
 # r22 L round 3's repair left 0 of its 6 slew pins, and round 4's route came
 # back with 16, which the antenna-only round left as they were.
-set last_repair_round 4
+# The rounds before the antenna-only one repair timing as well; there are
+# four of them, since each brings the routed setup closer: in run r23 P
+# rounds 1 to 3 routed at -0.258, -0.104 and -0.012 ns, and the round after
+# the third repair was the antenna-only one (three timing rounds before r23).
+set last_repair_round 5
 set last_round [expr {$last_repair_round + 1}]
 set round_prefix [file rootname $eco_result]
 set status [open $round_prefix.round.status w]
@@ -1369,11 +1402,21 @@ if {$antenna_nets > 0} {
     set masters [cell_masters]
 }
 
-# Wide OR cells that this round's parasitics put on failing paths are
+# A round whose routed setup meets leaves the setup paths alone: every
+# change is routed again and moves the paths it touches. In run r23 P
+# round 4 routed at +0.003 ns, its repair still aimed at the margin (2 cells
+# rebuilt, 5 resized, 9 pin swaps, +0.008 ns estimated), and round 5 routed
+# at -0.031 ns.
+set setup_met [expr {$setup_wns >= 0}]
+if {$setup_met} {
+    puts "ECO round $eco_round setup meets on the routed parasitics: no setup repair"
+}
+
+# Slow complex cells that this round's parasitics put on failing paths are
 # rebuilt as in the change (eco_timing.tcl), ahead of the timing repair.
-if {!$antenna_only} {
-    set rebuilt_or_cells [rebuild_slow_or_cells]
-    puts "ECO round $eco_round slow OR cells rebuilt: [llength $rebuilt_or_cells] $rebuilt_or_cells"
+if {!$antenna_only && !$setup_met} {
+    set rebuilt_cells [rebuild_slow_cells]
+    puts "ECO round $eco_round slow cells rebuilt: [llength $rebuilt_cells] $rebuilt_cells"
 }
 
 # Slew, capacitance, setup and hold on the round's extracted parasitics,
@@ -1401,7 +1444,9 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design -cap_margin 10 -slew_margin 10
 read_constraints $func_sdc
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+if {!$setup_met} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.08

@@ -52,12 +52,12 @@ if {[llength $chain_buffers]} {
 }
 
 #------------------------------------------------------------------------------
-# Slow OR cells
+# Slow complex cells
 #------------------------------------------------------------------------------
-# Wide OR cells on failing paths are rebuilt as two-level NOR and NAND logic
-# (rebuild_slow_or_cells, eco.tcl); the repairs below size the new cells.
-set rebuilt_or_cells [rebuild_slow_or_cells]
-puts "ECO slow OR cells rebuilt: [llength $rebuilt_or_cells] $rebuilt_or_cells"
+# Slow complex cells on failing paths are rebuilt as two levels of smaller
+# cells (rebuild_slow_cells, eco.tcl); the repairs below size the new cells.
+set rebuilt_cells [rebuild_slow_cells]
+puts "ECO slow cells rebuilt: [llength $rebuilt_cells] $rebuilt_cells"
 
 #------------------------------------------------------------------------------
 # Output ports
@@ -277,7 +277,7 @@ source [file join [file dirname [info script]] eco_skew.tcl]
 # Setup
 #------------------------------------------------------------------------------
 # No buffer is removed here, for the global router's sake (see eco.tcl).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 
 #------------------------------------------------------------------------------
 # Hold
