@@ -70,3 +70,7 @@ r21_K,104e72c,final,-0.411,-10.757,0.078,,0,,G's route with main's ECO (c7fdb59 
 r22_L,2c6b65f,final,-0.454,-13.9,0.080,,0,,r21 H's build folder up to the route (main's stamps) then make signoff --record in the main checkout: SIGNOFF FAIL electrical (16 slew pins left by round 4's route after the last slew repair; worst 0.795 ns at an a222oi_1) and rebuilt (views/ not released from the run); slack open (setup -0.454 only); drc lvs routing antenna clocks pass; own checks not run (the checkout changed under make); runs/r22_L_signoff.csv
 r22_M,6a2b0ad,final,-0.454,-13.88,0.080,,0,,L's ECO with rounds 4 and 5 again under 6a2b0ad (the antenna-only round mends routed slew) then make release-views and make signoff --record in a worktree: SIGNOFF OPEN (slack only; setup -0.454 on 110 endpoints); scan reset Liberty LEF and clock report pass (core_clk 2.981 ns 0.469 ns); manufacturing fails (trunk below met3 621.92 um in 345 shapes; 320 reserved-track shapes); runs/signoff.csv and views/
 r22_N,8b0ccc7,final,-0.454,-13.88,0.080,,0,,M's build folder in the main checkout: make signoff --record ran only the sign-off stage (flow stamps equal main's head): SIGNOFF OPEN (29 passed incl. lock; slack open); own checks as M (manufacturing fails); runs/signoff.csv unchanged
+r23_O,39d7967,final,-0.215,-1.378,0.080,,0,,r22 M's build folder up to the route; ECO with slow OR cells rebuilt (worktree at 4dcac71 with 39d7967's eco files); make release-views and make signoff --record: SIGNOFF OPEN (slack only; setup -0.215 on 13 endpoints); scan reset Liberty LEF and clock report pass (core_clk 2.978 ns 0.465 ns); manufacturing fails (trunk below met3 629.57 um in 350 shapes; 320 reserved-track shapes); runs/signoff.csv
+r23_P,worktree,final,-0.031,-0.037,0.080,,0,,O's start with every slow cell form and a 0.15 ns setup margin; fourth timing round put in during round 4's route; round 6 by hand; signoff run --only of ten groups: slack open (-0.031 on 2 endpoints) and nine pass; scan reset and clock report pass; manufacturing fails (trunk below met3 657.12 um)
+r23_Q,e962b7b,final,0.003,0,0.080,,0,,P's build folder after round 4's route with e962b7b's ECO (no setup repair once routed setup meets) from round 4's repair on; setup +0.003 from the ECO's round 6 extraction; signoff run --only of ten groups: setup meets (slack fails only on the stale pending row) and electrical fails (8 slew pins at 0.753 ns on a scan-enable net); scan reset and clock report pass; manufacturing fails (660.32 um); views/
+r23_clean,4dcac71,route,,,,,,,fresh clone with an empty build folder; make signoff from synthesis; global route -0.614 after repair against -0.659 in the build folder of M to Q (synthesis to global placement identical); stopped in the route stage

@@ -24,7 +24,7 @@ run r17's, and the ECO's new antenna-only round took the last antenna net.
 The sign-off finds routing, DRC, LVS, antennas, parasitics, clocks and
 electrical clean; setup (-0.323 ns) stays open, and the project's
 manufacturability check fails on the clock trunk's wire below met3.
-`views/` now holds run r22 M's LEF and Liberty. `signoff/pending` lists every
+`views/` now holds run r23 Q's Liberty (its LEF is unchanged since r22). `signoff/pending` lists every
 open item.
 
 **Run r20** (runs/r20_trunk_reroute.rst) took the ECO's trunk nets onto
@@ -73,8 +73,36 @@ budget, and the scan, reset, Liberty and LEF checks and the clock report
 again in the main checkout at 8b0ccc7, where the lock check passes too:
 SIGNOFF OPEN, 29 groups passed, slack open. The manufacturability check
 fails on the trunk wire below met3 (621.92 um) and the reserved-track SRAM
-stubs (320). runs/signoff.csv and views/ are M's. The figures below name
-their run.
+stubs (320). runs/signoff.csv and views/ were M's until run r23. The
+figures below name their run.
+
+**Run r23** (runs/r23_slow_cells.rst) read where r22 M's worst path spends
+its time: two or4_4 of 1.16 and 1.19 ns and an or3_4 of 0.81 ns, cells
+whose falling output waits on a stack of four or three p-channel
+transistors at ss and that the timing repair never restructures. The ECO
+now rebuilds such cells on failing paths as two levels of smaller cells of
+the same function (or3, or4, xnor3, xor3, maj3, a311o and a222oi; each
+form is checked against the kit's Liberty functions for every input value
+by `make check-cell-rebuild`, in CI). Run O (the OR forms alone, 39d7967)
+on M's route went through `make signoff`: **SIGNOFF OPEN with only the
+slack open at -0.215 ns on 13 endpoints** (M: -0.454 ns on 110), every
+other group passing, the project's checks as in M. Run P added the other
+forms and a setup margin of 0.15 ns (placement estimates of changed nets
+were 0.096 ns optimistic at the median) and a fourth timing round; its
+rounds routed at -0.258, -0.104, -0.012 and +0.003 ns, but the fourth
+repair, aiming at the margin, moved 52 nets and left -0.031 ns. Run Q
+(e962b7b, main's ECO: P's, and no setup repair in a round whose routed
+setup already meets) repeated P from its round 4: **setup meets at
+sign-off** (+0.003 ns; only ten groups run), while the electrical check
+fails on 8 pins of a scan-enable net at 0.753 ns (limit 0.75 ns) that the
+last round's diodes and route took over. A clean
+clone of 4dcac71 with an empty build folder ran `make signoff` from
+synthesis in this session's time (run r23 clean, section 6 of the record);
+its synthesis, floorplan, power grid and global placement came out
+identical to the build folder that runs M to Q share, its global route did
+not (-0.614 ns against -0.659 ns after repair), and it was stopped in the
+route stage when this work was landed: main's head has not signed off from
+a clean checkout.
 
 ## Targets and results
 
@@ -125,9 +153,20 @@ Runs behind the figures:
   runs/r22_L_signoff.csv). **r22 M**: L's build folder, the ECO's round 4
   repair and round 5 again with 6a2b0ad's eco.tcl, then `make
   release-views` and `make signoff SIGNOFF_ARGS=--record` in a worktree at
-  6a2b0ad. runs/signoff.csv holds M's figures. **r22 N**: M's build
+  6a2b0ad (its figures in runs/r22_M_signoff.csv). **r22 N**: M's build
   folder in the main checkout at 8b0ccc7, `make signoff
   SIGNOFF_ARGS=--record` (the sign-off stage only; the same figures).
+- **r23 O**: M's build folder up to the route (main's content stamps), the
+  ECO of 39d7967 (slow OR cells rebuilt), `make release-views` and `make
+  signoff SIGNOFF_ARGS=--record` in a worktree (runs/r23_slow_cells.rst).
+  **r23 P**: the same start with the ECO of section 3 and 4 of the record
+  (worktree; its fourth timing round put in during round 4's route,
+  round 6 by hand), `make final gds release-views` and `signoff run --only
+  rebuilt,antenna,electrical,slack,clocks,routing,parasitics,equiv,rtl,gatesim`.
+  **r23 Q**: P's build folder after round 4's route, main's ECO at
+  e962b7b from round 4's repair session on (by hand, as the Makefile
+  runs it), then as P. views/ holds Q's Liberty. **r23 clean**: a fresh clone of 4dcac71 with an empty build
+  folder, `make signoff SIGNOFF_ARGS=--record` from synthesis, stopped in the route stage (section 6 of the record).
 
 SRAM timing rests on the kit's typical-only view with a 10% derate, so
 every figure through an SRAM is an estimate.
@@ -135,31 +174,31 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r22 M -0.454 ns on 110 of 18,550 endpoints (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K and r22 M meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
 | Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.981 ns, 0.469 ns routed (clock report, r22 M and r21 K); r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.602 ns, 0.122 ns routed (r22 M); r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K and r22 M meet (clocks check) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K and r22 M meet | r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r22 M, r18 B |
-| Power | recorded | 139.4 mW at tt_025C_1v80 (r18 B 139.2 mW) | r22 M, 6a2b0ad |
-| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Clock trunk below met3 | none | 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | clean, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | clean, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | clean, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Antennas | none | none in r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r23 O, r22 M, r18 B |
+| Power | recorded | 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r23 O, 39d7967 |
+| Scan | eight balanced chains | 8 x 952 flops; shift passes on all 8 chains of the final netlist | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Clock trunk below met3 | none | 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
+| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
 
-The run records are runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r23_slow_cells.rst, runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -247,18 +286,32 @@ capacitance miss (run M: 16 slew pins after round 4's route, 0 after
 round 5). Run M's `make signoff` leaves only the slack open, with the
 clock report, scan, reset, Liberty and LEF checks passing.
 
+Since run r23 (runs/r23_slow_cells.rst): the ECO rebuilds slow complex
+cells on failing paths (or3, or4, xnor3, xor3, maj3, a311o, a222oi) as two
+levels of smaller cells of the same function, each form checked against
+the kit's Liberty functions (`make check-cell-rebuild`, and its bad
+input, in CI); the setup repairs aim 0.15 ns above zero; rounds 1 to 4
+repair timing, and a round whose routed setup meets makes no setup
+repair. On r22 M's route, setup went from -0.454 ns (M) to -0.215 ns
+(O, full sign-off, only the slack open) and to met (Q, ten groups run;
+the equivalence, gate simulation, antenna, routing and clocks groups
+pass).
+
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- Setup -0.454 ns on 110 labeler endpoints in r22 M (r18 B -0.323 ns on 94, r21 K -0.411 ns on 102; node_label to pair_label):
-  about twenty cells of labeler logic and 0.28 ns of clock derate on launch
-  and capture clocks that part high in the tree. Five attempts missed it
-  (r15 H, r16 J, r16 K, r17 clean, r17 O); the next steps rerun every stage
-  from the clock tree or the placement.
-- Main's head has not run from a clean checkout (about 6.5 hours here).
-  Run r22 M ran main's ECO on run r20 G's route (the stages before it have
-  main's content stamps), from round 0 to round 4's route at 2c6b65f
-  (run L) and round 4's repair and round 5 at 6a2b0ad, whose change
-  touches only the antenna-only round.
+- Setup meets in r23 Q (+0.003 ns) with main's ECO on r22 M's route, but
+  only ten sign-off groups ran on Q (drc, lvs, power, ir, corners and the
+  others did not), and the electrical check fails there: 8 pins of the
+  scan-enable net to g_lane[3]'s capture gate copies at 0.753 ns (limit
+  0.75 ns). The antenna-only round's slew mending takes only pins already
+  over the limit (and SRAM inputs); these stood at 0.737 ns before its
+  diode and route (runs/r23_slow_cells.rst section 5). r23 O, the last
+  full sign-off (39d7967): SIGNOFF OPEN, only the slack open at -0.215 ns.
+- Main's head has not run from a clean checkout (about 6.5 hours here, more
+  than a session). Run r23 clean built 4dcac71 from an empty folder to
+  the route stage and was stopped there; its global route differs from
+  the one that runs M to Q started from, so their ECO figures are not the
+  clean build's.
 - Clock trunk wire below met3: 621.92 um in r22 M (695.69 um in r21 K),
   nearly all on trunk nets that the ECO routes again, among them leaf nets
   that round 0's useful-skew buffers turn into trunk nets. Routing those
@@ -299,7 +352,7 @@ through `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make -j3 -O ci` | the test command (three jobs side by side; `.ci/run` runs it): model self-checks, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, reset check, flow through placement with the floorplan check, scan shift check, pin order regenerated and compared, `signoff run --early` |
+| `make -j3 -O ci` | the test command (three jobs side by side; `.ci/run` runs it): model self-checks, generated cases up to date, the ECO's cell forms against the kit's Liberty (`make check-cell-rebuild` and its bad input), `signoff run --only lock,design,bench,coverage,mutants`, reset check, flow through placement with the floorplan check, scan shift check, pin order regenerated and compared, `signoff run --early` |
 | `make place`, `make cts`, `make global_route`, `make route_clock`, `make route`, `make eco`, `make final`, `make gds` | flow stages, saved under `build/flow/`; the final stage reads the ECO's database |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF per corner and SDC per mode in `build/flow/handoff/` |
 | `make release-views`, `make check-liberty`, `make check-lef`, `make pin-order` | committed views in `views/`, their checks, and doc/pin_order.rst |
