@@ -97,7 +97,7 @@ sign-off** (+0.003 ns; only ten groups run), while the electrical check
 fails on 8 pins of a scan-enable net at 0.753 ns (limit 0.75 ns) that the
 last round's diodes and route took over. A clean
 clone of 4dcac71 with an empty build folder ran `make signoff` from
-synthesis in this session's time (run r23 clean, section 6 of the record);
+synthesis on 2026-12-26 (run r23 clean, section 6 of the record);
 its synthesis, floorplan, power grid and global placement came out
 identical to the build folder that runs M to Q share, its global route did
 not (-0.614 ns against -0.659 ns after repair), and it was stopped in the
