@@ -192,23 +192,27 @@ Bits     Field   Type      Meaning
 ----------------
 
 Each measurement cell updates its own state with the working configuration
-of its frame. The arithmetic shift ``>>>`` rounds toward minus infinity, and
-all sums are exact.
+of its frame. All sums are exact. Every value that is scaled down keeps its
+sign: sgn(v) is -1, 0 or 1, ``|v|`` is the magnitude, and ``rnd(a / d)`` is
+the quotient rounded to the nearest integer with halves away from zero,
+sgn(a) floor((|a| + floor(d / 2)) / d), so that rnd(-a / d) = -rnd(a / d).
 
-1. Decay, with c the decay code: Ld = L - (L >>> (c + 2)).
+1. Decay, with c the decay code: Ld = L - sgn(L) ceil(|L| / 2^(c + 2)).
+   Every nonzero L moves at least one step toward zero.
 2. Evidence: L' = min(127, max(-127, Ld + SENSOR_MODEL[evidence])).
 3. The cell is occupied when L' is at least the occupied threshold.
 4. A Doppler hit is an occupied cell with doppler set and
    abs(mvx) + abs(mvy) at least the speed threshold.
 5. Belief: D' = 0 for a free cell, min(31, D + step) for a Doppler hit, and
-   D - (D >> 2) otherwise.
+   D - ceil(D / 4) otherwise, so every nonzero D moves at least one step
+   toward zero.
 6. The cell is dynamic when it is occupied and D' is at least the dynamic
    threshold.
 7. Prior: (px, py) is the prior of cluster tag[4:0] when tag[6] is set and
    that prior is valid, and (vx, vy) of the cell otherwise.
 8. Velocity: (0, 0) for a free cell; for an occupied cell with doppler set,
-   vx' = (3 mvx + 5 px) >>> 3 and vy' = (3 mvy + 5 py) >>> 3; otherwise
-   (px, py).
+   vx' = rnd((3 mvx + 5 px) / 8) and vy' = rnd((3 mvy + 5 py) / 8);
+   otherwise (px, py).
 
 The new state is L', D', vx', vy' and the new tag of section 5.4.
 
@@ -235,7 +239,8 @@ unclustered.
 
 After the frame every cell of a kept cluster c gets tag {1, 0, c}, and every
 other cell gets tag zero. The prior of cluster c becomes valid with
-(pvx, pvy) = (vxq >>> 4, vyq >>> 4) from its record (section 6.3), and the
+(pvx, pvy) = (rnd(vxq / 16), rnd(vyq / 16)) from its record (section 6.3,
+rnd as in section 5.2), and the
 priors of clusters that the frame did not keep become invalid. A core reset
 makes every prior invalid.
 
@@ -279,24 +284,28 @@ Bits     Field           Meaning
 -----------
 
 Cluster c with N cells has the sums Sx, Sy, Sxx, Syy, Sxy, Svx and Svy over
-its cells of x, y, x*x, y*y, x*y, vx' and vy'. The record values are derived
-from them with R = floor(65536 / N) as follows.
+its cells of x, y, x*x, y*y, x*y, vx' and vy'. The record values are the
+means and the moments about the exact mean, each rounded once with rnd of
+section 5.2, as follows.
 
 =====  ====================================================  ====================
 Name   Value                                                 Range
 =====  ====================================================  ====================
-cx     (Sx R) >> 12                                          0 to 1008
-cy     (Sy R) >> 12                                          0 to 1008
-vxq    (Svx R) >>> 12                                        -512 to 496
-vyq    (Svy R) >>> 12                                        -512 to 496
-sxx    ((Sxx R) >> 8) - cx cx                                0 to 262143
-syy    ((Syy R) >> 8) - cy cy                                0 to 262143
-sxy    ((Sxy R) >> 8) - cx cy                                -262144 to 262143
+cx     rnd(16 Sx / N)                                        0 to 1008
+cy     rnd(16 Sy / N)                                        0 to 1008
+vxq    rnd(16 Svx / N)                                       -512 to 496
+vyq    rnd(16 Svy / N)                                       -512 to 496
+sxx    rnd(256 (N Sxx - Sx Sx) / (N N))                      0 to 254016
+syy    rnd(256 (N Syy - Sy Sy) / (N N))                      0 to 254016
+sxy    rnd(256 (N Sxy - Sx Sy) / (N N))                      -254016 to 254016
 =====  ====================================================  ====================
 
-The ranges of sxx, syy and sxy follow from x and y lying in 0 to 63, so no
-limit is applied. Centroids and velocities are in sixteenths of a cell and of a velocity LSB,
-and the moments in 1/256 of a square cell. The two record words are given in
+The ranges follow from x and y lying in 0 to 63 and vx' and vy' in -32 to
+31, so no limit is applied. Centroids and velocities are in sixteenths of a
+cell and of a velocity LSB, and the moments in 1/256 of a square cell. A
+mean that is a whole number of sixteenths is exact, so a cluster whose cells
+all carry one velocity v returns v as its prior, and the moments of a shape
+do not depend on where it lies. The two record words are given in
 the table below.
 
 ====  =======  ===============================================================

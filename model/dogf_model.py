@@ -174,6 +174,22 @@ class CellState:
 ZERO_STATE = CellState()
 
 
+def rnd(numerator, denominator):
+    """numerator / denominator rounded to nearest, halves away from zero.
+
+    sgn(a) floor((|a| + floor(d / 2)) / d), the rounding of the dogf Interface
+    Specification, section 5.2, so that rnd(-a, d) = -rnd(a, d).
+    """
+    magnitude = (abs(numerator) + denominator // 2) // denominator
+    return magnitude if numerator >= 0 else -magnitude
+
+
+def decay_step(value, shift):
+    """sgn(v) ceil(|v| / 2^shift): at least one toward zero for any nonzero v."""
+    magnitude = -((-abs(value)) >> shift)
+    return magnitude if value >= 0 else -magnitude
+
+
 def update_cell(state, cell, config, priors):
     """Apply the update rules to one cell.
 
@@ -183,7 +199,7 @@ def update_cell(state, cell, config, priors):
     """
     evidence, doppler, mvx, mvy = decode_cell(cell)
 
-    decayed = state.L - (state.L >> (config.decay + 2))
+    decayed = state.L - decay_step(state.L, config.decay + 2)
     log_odds = clamp(decayed + config.sensor_model[evidence], -127, 127)
     occupied = log_odds >= config.occupied
     hit = occupied and doppler and abs(mvx) + abs(mvy) >= config.speed
@@ -193,7 +209,7 @@ def update_cell(state, cell, config, priors):
     elif hit:
         belief = min(31, state.D + config.step)
     else:
-        belief = state.D - (state.D >> 2)
+        belief = state.D - decay_step(state.D, 2)
     dynamic = occupied and belief >= config.dynamic
 
     prior = None
@@ -204,8 +220,8 @@ def update_cell(state, cell, config, priors):
     if not occupied:
         vx, vy = 0, 0
     elif doppler:
-        vx = (3 * mvx + 5 * px) >> 3
-        vy = (3 * mvy + 5 * py) >> 3
+        vx = rnd(3 * mvx + 5 * px, 8)
+        vy = rnd(3 * mvy + 5 * py, 8)
     else:
         vx, vy = px, py
 
@@ -327,15 +343,12 @@ def make_record(cluster, points):
     svx = sum(p[2] for p in points)
     svy = sum(p[3] for p in points)
 
-    reciprocal = 65536 // n
-    cx = (sx * reciprocal) >> 12
-    cy = (sy * reciprocal) >> 12
-    vxq = (svx * reciprocal) >> 12
-    vyq = (svy * reciprocal) >> 12
-    return Record(cluster, n, cx, cy, vxq, vyq,
-                  clamp(((sxx * reciprocal) >> 8) - cx * cx, 0, 262143),
-                  clamp(((syy * reciprocal) >> 8) - cy * cy, 0, 262143),
-                  clamp(((sxy * reciprocal) >> 8) - cx * cy, -262144, 262143))
+    return Record(cluster, n,
+                  rnd(16 * sx, n), rnd(16 * sy, n),
+                  rnd(16 * svx, n), rnd(16 * svy, n),
+                  rnd(256 * (n * sxx - sx * sx), n * n),
+                  rnd(256 * (n * syy - sy * sy), n * n),
+                  rnd(256 * (n * sxy - sx * sy), n * n))
 
 
 @dataclass
@@ -462,7 +475,7 @@ class DogfModel:
                 tags[y][x] = 0x40 | cluster
             record = make_record(cluster, points)
             result.records.append(record)
-            priors[cluster] = (record.vxq >> 4, record.vyq >> 4)
+            priors[cluster] = (rnd(record.vxq, 16), rnd(record.vyq, 16))
         for y in range(GRID):
             for x in range(GRID):
                 state = self.grid[y][x]

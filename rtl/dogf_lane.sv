@@ -83,12 +83,29 @@ module dogf_lane
   logic [5:0]        prior_x;
   logic [5:0]        prior_y;
 
+  // Decay step rounded away from zero
+  // A positive level takes a bias of 2^(c + 2) - 1 before the shift, so the
+  // step is ceil(L / 2^(c + 2)) for either sign and no level is left stuck.
+  logic signed [8:0] level_biased;
+  logic [4:0]        decay_bias;
+
   always_comb begin
     case (decay_code)
-      2'd0:    level_shifted = level >>> 2;
-      2'd1:    level_shifted = level >>> 3;
-      2'd2:    level_shifted = level >>> 4;
-      default: level_shifted = level >>> 5;
+      2'd0:    decay_bias = 5'd3;
+      2'd1:    decay_bias = 5'd7;
+      2'd2:    decay_bias = 5'd15;
+      default: decay_bias = 5'd31;
+    endcase
+  end
+
+  assign level_biased = 9'(level) + ((level > 8'sd0) ? 9'(decay_bias) : 9'd0);
+
+  always_comb begin
+    case (decay_code)
+      2'd0:    level_shifted = 8'(level_biased >>> 2);
+      2'd1:    level_shifted = 8'(level_biased >>> 3);
+      2'd2:    level_shifted = 8'(level_biased >>> 4);
+      default: level_shifted = 8'(level_biased >>> 5);
     endcase
   end
 
@@ -133,10 +150,13 @@ module dogf_lane
   logic              doppler_hit;
   logic [5:0]        belief_sum;
   logic [4:0]        belief_up;
+  logic [3:0]        belief_step;
   logic [4:0]        belief_down;
   logic [4:0]        belief_new;
   logic signed [8:0] blend_x;
   logic signed [8:0] blend_y;
+  logic signed [8:0] round_x;
+  logic signed [8:0] round_y;
   logic [5:0]        velocity_x;
   logic [5:0]        velocity_y;
 
@@ -155,7 +175,8 @@ module dogf_lane
 
   assign belief_sum  = {1'b0, belief_s3} + {1'b0, dynamic_step};
   assign belief_up   = belief_sum[5] ? 5'd31 : belief_sum[4:0];
-  assign belief_down = belief_s3 - (belief_s3 >> 2);
+  assign belief_step = 4'((6'(belief_s3) + 6'd3) >> 2);
+  assign belief_down = belief_s3 - 5'(belief_step);
 
   always_comb begin
     if (!occupied) begin
@@ -173,13 +194,17 @@ module dogf_lane
   assign blend_y = (9'($signed(measured_y_s3)) <<< 1) + 9'($signed(measured_y_s3))
                  + (9'($signed(prior_y_s3)) <<< 2)    + 9'($signed(prior_y_s3));
 
+  // Round half away from zero: bias 4 for a positive sum, 3 for a negative
+  assign round_x = blend_x + (blend_x[8] ? 9'sd3 : 9'sd4);
+  assign round_y = blend_y + (blend_y[8] ? 9'sd3 : 9'sd4);
+
   always_comb begin
     if (!occupied) begin
       velocity_x = 6'd0;
       velocity_y = 6'd0;
     end else if (doppler_s3) begin
-      velocity_x = 6'(blend_x >>> 3);
-      velocity_y = 6'(blend_y >>> 3);
+      velocity_x = 6'(round_x >>> 3);
+      velocity_y = 6'(round_y >>> 3);
     end else begin
       velocity_x = prior_x_s3;
       velocity_y = prior_y_s3;

@@ -370,17 +370,16 @@ module dogf_resolve
   end
 
   // ===========================================================================
-  // Reciprocal and multiplies
+  // Products and divisions
   // ===========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     ENGINE_IDLE,
-    ENGINE_DIVIDE,
-    ENGINE_MULTIPLY
+    ENGINE_RUN
   } engine_t;
 
   engine_t            engine_state;
-  logic [3:0]         step;
+  logic [4:0]         step;
   logic [4:0]         hold_cluster;
   logic [12:0]        hold_count;
   logic [17:0]        hold_sx;
@@ -388,22 +387,28 @@ module dogf_resolve
   logic [23:0]        hold_sxx;
   logic [23:0]        hold_syy;
   logic [23:0]        hold_sxy;
-  logic [17:0]        hold_svx;
-  logic [17:0]        hold_svy;
+  logic [17:0]        hold_vx;
+  logic [17:0]        hold_vy;
+  logic               hold_vx_negative;
+  logic               hold_vy_negative;
   logic               hold_clk;
-  logic               divide_last;
-  logic [16:0]        reciprocal;
   logic               multiply_issue;
-  logic [27:0]        operand_a;
-  logic [16:0]        operand_b;
+  logic [23:0]        operand_a;
+  logic [17:0]        operand_b;
   logic               multiply_busy;
   logic               product_valid;
   logic [3:0]         product_step;
-  logic [27:0]        product;
+  logic [41:0]        product;
+  logic               record_a_done;
+  logic               record_b_done;
+  logic               a_pending;
+  logic               b_pending;
 
-  assign engine_ready = (engine_state == ENGINE_IDLE);
+  assign engine_ready = (engine_state == ENGINE_IDLE) & ~a_pending & ~b_pending;
 
   // Sums of the cluster
+  // The velocity sums are held as sign and magnitude, so the divisions and
+  // their rounding work on magnitudes and the results are mirror images.
   dogf_clock_gate u_hold_gate (
     .clk       (clk),
     .enable    (handoff),
@@ -412,48 +417,39 @@ module dogf_resolve
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_cluster <= read_cluster[4:0];
-    hold_count   <= ring_even[0][12:0];
-    hold_sx      <= ring_odd[0][17:0];
-    hold_sy      <= ring_even[1][17:0];
-    hold_sxx     <= ring_odd[1];
-    hold_syy     <= ring_even[2];
-    hold_sxy     <= ring_odd[2];
-    hold_svx     <= ring_even[3][17:0];
-    hold_svy     <= ring_odd[3][17:0];
+    hold_cluster     <= read_cluster[4:0];
+    hold_count       <= ring_even[0][12:0];
+    hold_sx          <= ring_odd[0][17:0];
+    hold_sy          <= ring_even[1][17:0];
+    hold_sxx         <= ring_odd[1];
+    hold_syy         <= ring_even[2];
+    hold_sxy         <= ring_odd[2];
+    hold_vx_negative <= ring_even[3][17];
+    hold_vy_negative <= ring_odd[3][17];
+    hold_vx          <= ring_even[3][17] ? 18'(-ring_even[3][17:0]) : ring_even[3][17:0];
+    hold_vy          <= ring_odd[3][17]  ? 18'(-ring_odd[3][17:0])  : ring_odd[3][17:0];
   end
 
-  dogf_resolve_divide u_divide (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (handoff),
-    .divisor  (hold_count),
-    .last     (divide_last),
-    .quotient (reciprocal)
-  );
-
   // Engine sequence
+  // Step 0 starts the four divisions by N and the first of seven multiplies.
+  // Each product arrives three steps after its issue, and each moment
+  // division starts one step after its second product. The last quotient is
+  // complete after step 28.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
-      step         <= 4'd0;
+      step         <= 5'd0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
+          step <= 5'd0;
           if (handoff) begin
-            engine_state <= ENGINE_DIVIDE;
-          end
-        end
-        ENGINE_DIVIDE: begin
-          if (divide_last) begin
-            engine_state <= ENGINE_MULTIPLY;
-            step         <= 4'd0;
+            engine_state <= ENGINE_RUN;
           end
         end
         default: begin
-          step <= step + 4'd1;
-          if (step == 4'd9) begin
+          step <= step + 5'd1;
+          if (step == 5'd28) begin
             engine_state <= ENGINE_IDLE;
           end
         end
@@ -461,31 +457,27 @@ module dogf_resolve
     end
   end
 
-  // Multiply steps
-  // 0 to 6 scale Sx, Sy, Svx, Svy, Sxx, Syy and Sxy by R, then 7 to 9 form
-  // cx cx, cy cy and cx cy for the central moments.
-  logic [3:0][11:0] centre;
-  logic [2:0][19:0] moment;
+  assign record_a_done = (engine_state == ENGINE_RUN) & (step == 5'd10);
+  assign record_b_done = (engine_state == ENGINE_RUN) & (step == 5'd28);
 
-  assign multiply_issue = (engine_state == ENGINE_MULTIPLY);
+  // Multiplies: N N, then N Sxx and Sx Sx, N Syy and Sy Sy, N Sxy and Sx Sy
+  assign multiply_issue = (engine_state == ENGINE_RUN) & (step < 5'd7);
 
   always_comb begin
-    case (step)
-      4'd0:    operand_a = {10'd0, hold_sx};
-      4'd1:    operand_a = {10'd0, hold_sy};
-      4'd2:    operand_a = {{10{hold_svx[17]}}, hold_svx};
-      4'd3:    operand_a = {{10{hold_svy[17]}}, hold_svy};
-      4'd4:    operand_a = {4'd0, hold_sxx};
-      4'd5:    operand_a = {4'd0, hold_syy};
-      4'd6:    operand_a = {4'd0, hold_sxy};
-      4'd8:    operand_a = {16'd0, centre[1]};
-      default: operand_a = {16'd0, centre[0]};
+    case (step[2:0])
+      3'd1:    operand_a = hold_sxx;
+      3'd2:    operand_a = {6'd0, hold_sx};
+      3'd3:    operand_a = hold_syy;
+      3'd4:    operand_a = {6'd0, hold_sy};
+      3'd5:    operand_a = hold_sxy;
+      3'd6:    operand_a = {6'd0, hold_sx};
+      default: operand_a = {11'd0, hold_count};
     endcase
-    case (step)
-      4'd7:    operand_b = {5'd0, centre[0]};
-      4'd8:    operand_b = {5'd0, centre[1]};
-      4'd9:    operand_b = {5'd0, centre[1]};
-      default: operand_b = reciprocal;
+    case (step[2:0])
+      3'd2:    operand_b = hold_sx;
+      3'd4:    operand_b = hold_sy;
+      3'd6:    operand_b = hold_sy;
+      default: operand_b = {5'd0, hold_count};
     endcase
   end
 
@@ -494,7 +486,7 @@ module dogf_resolve
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (multiply_issue),
-    .in_step   (step),
+    .in_step   (step[3:0]),
     .in_a      (operand_a),
     .in_b      (operand_b),
     .busy      (multiply_busy),
@@ -503,52 +495,158 @@ module dogf_resolve
     .product   (product)
   );
 
-  // ===========================================================================
-  // Record fields
-  // ===========================================================================
+  // Central moments
+  // Each odd product is held until the even one after it arrives, and the
+  // difference is kept as sign and magnitude. N Sxx - Sx Sx is N N times the
+  // variance, so the magnitude stays below 2^34.
+  logic [24:0] square;
+  logic [41:0] held_product;
+  logic        difference_negative;
+  logic [33:0] difference_forward;
+  logic [33:0] difference_back;
+  logic [33:0] central;
+  logic        central_negative;
+  logic        square_load;
+  logic        held_load;
+  logic        central_load;
+  logic        square_clk;
+  logic        held_clk;
+  logic        central_clk;
 
-  logic        centre_shift;
-  logic        moment_shift;
-  logic [19:0] difference;
-  logic [19:0] moment_new;
-  logic        centre_clk;
-  logic        moment_clk;
+  assign square_load  = product_valid & (product_step == 4'd0);
+  assign held_load    = product_valid & product_step[0];
+  assign central_load = product_valid & ~product_step[0] & (product_step != 4'd0);
 
-  assign centre_shift = product_valid & (product_step < 4'd4);
-  assign moment_shift = product_valid & (product_step >= 4'd4);
+  assign difference_negative = held_product < product;
+  assign difference_forward  = held_product[33:0] - product[33:0];
+  assign difference_back     = product[33:0] - held_product[33:0];
 
-  // Centroid and velocity, shifted in as cx, cy, vxq, vyq
-  dogf_clock_gate u_centre_gate (
+  dogf_clock_gate u_square_gate (
     .clk       (clk),
-    .enable    (centre_shift),
+    .enable    (square_load),
     .scan_en   (scan_en),
-    .gated_clk (centre_clk)
+    .gated_clk (square_clk)
   );
 
-  always_ff @(posedge centre_clk) begin
-    centre[2:0] <= centre[3:1];
-    centre[3]   <= product[23:12];
+  always_ff @(posedge square_clk) begin
+    square <= product[24:0];
   end
 
-  // Second moments
-  // Steps 4 to 6 shift in (S R) >> 8, steps 7 to 9 take the oldest of them
-  // back out with the product subtracted. With x and y in 0 to 63 the
-  // results stay within 0 to 256,033 (sxx, syy) and +-256,033 (sxy), so the
-  // field limits never apply and no limiter is built.
-  assign difference = moment[0] - product[19:0];
-  assign moment_new = (product_step < 4'd7) ? product[27:8] : difference;
-
-  dogf_clock_gate u_moment_gate (
+  dogf_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (moment_shift),
+    .enable    (held_load),
     .scan_en   (scan_en),
-    .gated_clk (moment_clk)
+    .gated_clk (held_clk)
   );
 
-  always_ff @(posedge moment_clk) begin
-    moment[1:0] <= moment[2:1];
-    moment[2]   <= moment_new;
+  always_ff @(posedge held_clk) begin
+    held_product <= product;
   end
+
+  dogf_clock_gate u_central_gate (
+    .clk       (clk),
+    .enable    (central_load),
+    .scan_en   (scan_en),
+    .gated_clk (central_clk)
+  );
+
+  always_ff @(posedge central_clk) begin
+    central_negative <= difference_negative;
+    central          <= difference_negative ? difference_back : difference_forward;
+  end
+
+  // Divisions by N: cx, cy, |vxq|, |vyq|
+  // Each dividend carries half the divisor, so the quotient is rounded to
+  // nearest with halves away from zero.
+  logic [3:0][22:0] mean_dividend;
+  logic [3:0][9:0]  mean;
+  logic             mean_start;
+  logic             mean_run;
+
+  assign mean_start = (engine_state == ENGINE_RUN) & (step == 5'd0);
+  assign mean_run   = (engine_state == ENGINE_RUN) & (step >= 5'd1) & (step <= 5'd10);
+
+  assign mean_dividend[0] = {1'b0, hold_sx, 4'd0} + {11'd0, hold_count[12:1]};
+  assign mean_dividend[1] = {1'b0, hold_sy, 4'd0} + {11'd0, hold_count[12:1]};
+  assign mean_dividend[2] = {1'b0, hold_vx, 4'd0} + {11'd0, hold_count[12:1]};
+  assign mean_dividend[3] = {1'b0, hold_vy, 4'd0} + {11'd0, hold_count[12:1]};
+
+  for (genvar j = 0; j < 4; j++) begin : g_mean
+    dogf_resolve_divide #(
+      .QUOTIENT_W (10),
+      .DIVISOR_W  (13)
+    ) u_divide (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .start    (mean_start),
+      .run      (mean_run),
+      .dividend (mean_dividend[j]),
+      .divisor  (hold_count),
+      .quotient (mean[j])
+    );
+  end
+
+  // Divisions by N N: sxx, syy, |sxy|
+  // The three start two steps apart as their central moments arrive, and
+  // each runs 18 steps.
+  logic [42:0]      moment_dividend;
+  logic [2:0][17:0] moment;
+  logic             sxy_negative;
+  logic             sign_clk;
+
+  assign moment_dividend = {1'b0, central, 8'd0} + {19'd0, square[24:1]};
+
+  for (genvar j = 0; j < 3; j++) begin : g_moment
+    localparam logic [4:0] FIRST = 5'(6 + 2 * j);
+    logic moment_start;
+    logic moment_run;
+
+    assign moment_start = (engine_state == ENGINE_RUN) & (step == FIRST);
+    assign moment_run   = (engine_state == ENGINE_RUN) & (step > FIRST) &
+                          (step <= FIRST + 5'd18);
+
+    dogf_resolve_divide #(
+      .QUOTIENT_W (18),
+      .DIVISOR_W  (25)
+    ) u_divide (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .start    (moment_start),
+      .run      (moment_run),
+      .dividend (moment_dividend),
+      .divisor  (square),
+      .quotient (moment[j])
+    );
+  end
+
+  dogf_clock_gate u_sign_gate (
+    .clk       (clk),
+    .enable    ((engine_state == ENGINE_RUN) & (step == 5'd10)),
+    .scan_en   (scan_en),
+    .gated_clk (sign_clk)
+  );
+
+  always_ff @(posedge sign_clk) begin
+    sxy_negative <= central_negative;
+  end
+
+  // Signed record fields and priors
+  logic [11:0] vxq;
+  logic [11:0] vyq;
+  logic [18:0] sxy;
+  logic [6:0]  prior_x_round;
+  logic [6:0]  prior_y_round;
+  logic [5:0]  prior_x_new;
+  logic [5:0]  prior_y_new;
+
+  assign vxq = hold_vx_negative ? 12'(-{2'b00, mean[2]}) : {2'b00, mean[2]};
+  assign vyq = hold_vy_negative ? 12'(-{2'b00, mean[3]}) : {2'b00, mean[3]};
+  assign sxy = sxy_negative ? 19'(-{1'b0, moment[2]}) : {1'b0, moment[2]};
+
+  assign prior_x_round = 7'(({1'b0, mean[2]} + 11'd8) >> 4);
+  assign prior_y_round = 7'(({1'b0, mean[3]} + 11'd8) >> 4);
+  assign prior_x_new   = hold_vx_negative ? 6'(-prior_x_round) : 6'(prior_x_round);
+  assign prior_y_new   = hold_vy_negative ? 6'(-prior_y_round) : 6'(prior_y_round);
 
   // ===========================================================================
   // List writes and priors
@@ -564,8 +662,6 @@ module dogf_resolve
   job_t               job;
   logic               job_high;
   logic               header_pending;
-  logic               a_pending;
-  logic               b_pending;
   logic               take_a;
   logic [4:0]         record_cluster;
   logic [12:0]        record_count;
@@ -609,12 +705,12 @@ module dogf_resolve
       end else if (job == JOB_NONE) begin
         header_pending <= 1'b0;
       end
-      if (product_valid && (product_step == 4'd3)) begin
+      if (record_a_done) begin
         a_pending <= 1'b1;
       end else if (take_a) begin
         a_pending <= 1'b0;
       end
-      if (product_valid && (product_step == 4'd9)) begin
+      if (record_b_done) begin
         b_pending <= 1'b1;
       end else if ((job == JOB_NONE) && !header_pending && !a_pending) begin
         b_pending <= 1'b0;
@@ -638,10 +734,8 @@ module dogf_resolve
   // List words
   assign header = {1'b1, frame_number, clusters, labels_used, label_ovf, cluster_ovf,
                    2'b00, discarded, 23'd0};
-  assign word_a = {2'b00, record_cluster, record_count, centre[0][9:0], centre[1][9:0],
-                   centre[2], centre[3]};
-  assign word_b = {2'b01, record_cluster, moment[0][17:0], moment[1][17:0], moment[2][18:0],
-                   2'b00};
+  assign word_a = {2'b00, record_cluster, record_count, mean[0], mean[1], vxq, vyq};
+  assign word_b = {2'b01, record_cluster, moment[0], moment[1], sxy, 2'b00};
 
   always_comb begin
     case (job)
@@ -714,8 +808,8 @@ module dogf_resolve
   end
 
   always_ff @(posedge prior_clk) begin
-    prior_vx <= {centre[2][9:4], prior_vx[CLUSTERS-1:1]};
-    prior_vy <= {centre[3][9:4], prior_vy[CLUSTERS-1:1]};
+    prior_vx <= {prior_x_new, prior_vx[CLUSTERS-1:1]};
+    prior_vy <= {prior_y_new, prior_vy[CLUSTERS-1:1]};
   end
 
   // ===========================================================================

@@ -1,5 +1,5 @@
 // =============================================================================
-// dogf_resolve_multiply.sv : three-stage 28 x 17 multiplier, low 28 bits
+// dogf_resolve_multiply.sv : three-stage 24 x 18 multiplier
 // =============================================================================
 
 module dogf_resolve_multiply (
@@ -8,23 +8,23 @@ module dogf_resolve_multiply (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [3:0]  in_step,
-  input  logic [27:0] in_a,
-  input  logic [16:0] in_b,
+  input  logic [23:0] in_a,
+  input  logic [17:0] in_b,
   output logic        busy,
   output logic        out_valid,
   output logic [3:0]  out_step,
-  output logic [27:0] product
+  output logic [41:0] product
 );
 
   logic        operand_valid;
   logic        partial_valid;
   logic [3:0]  operand_step;
   logic [3:0]  partial_step;
-  logic [27:0] operand_a;
-  logic [16:0] operand_b;
-  logic [27:0] partial_low;
-  logic [21:0] partial_mid;
-  logic [15:0] partial_high;
+  logic [23:0] operand_a;
+  logic [17:0] operand_b;
+  logic [29:0] partial_low;
+  logic [29:0] partial_mid;
+  logic [29:0] partial_high;
   logic        operand_clk;
   logic        partial_clk;
   logic        product_clk;
@@ -58,9 +58,7 @@ module dogf_resolve_multiply (
     operand_step <= in_step;
   end
 
-  // Partial products of six, six and five multiplier bits
-  // Only the low 28 bits of the product are kept, so each partial product
-  // drops the bits that its shift would push out.
+  // Partial products of six multiplier bits each
   dogf_clock_gate u_partial_gate (
     .clk       (clk),
     .enable    (operand_valid),
@@ -69,9 +67,9 @@ module dogf_resolve_multiply (
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low  <= 28'(operand_a * operand_b[5:0]);
-    partial_mid  <= 22'(operand_a[21:0] * operand_b[11:6]);
-    partial_high <= 16'(operand_a[15:0] * operand_b[16:12]);
+    partial_low  <= 30'(operand_a * operand_b[5:0]);
+    partial_mid  <= 30'(operand_a * operand_b[11:6]);
+    partial_high <= 30'(operand_a * operand_b[17:12]);
     partial_step <= operand_step;
   end
 
@@ -84,7 +82,7 @@ module dogf_resolve_multiply (
   );
 
   always_ff @(posedge product_clk) begin
-    product  <= partial_low + {partial_mid, 6'd0} + {partial_high, 12'd0};
+    product  <= 42'(partial_low) + {6'd0, partial_mid, 6'd0} + {partial_high, 12'd0};
     out_step <= partial_step;
   end
 
