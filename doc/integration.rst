@@ -48,8 +48,11 @@ scan_in        in     8      South     core_clk in shift mode
 scan_out       out    8      South     core_clk in shift mode
 =============  =====  =====  ========  =====================================
 
-Every output leaves from a flop, and every input except the resets and scan
-controls goes first to a flop.
+Every output leaves from a flop, and every input except the resets, the scan
+controls, meas_valid and obj_ready goes first to a flop. meas_valid drives
+the input buffer's write enables and the meas_ready flop, and obj_ready
+drives the object FIFO's read enable, the obj_valid flop and the enable of
+the obj_data clock gate.
 
 3. Clocks
 =========

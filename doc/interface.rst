@@ -29,8 +29,11 @@ Cell i of a word (i = 0 to 7) is column x = 8k + i.
 ========
 
 All ports are listed in the table below. Every output leaves from a
-flip-flop, and every input except the resets and scan controls goes first to
-a flip-flop.
+flip-flop, and every input except the resets, the scan controls, meas_valid
+and obj_ready goes first to a flip-flop. meas_valid drives the input
+buffer's write enables and the meas_ready flip-flop, and obj_ready drives the
+object FIFO's read enable, the obj_valid flip-flop and the enable of the
+obj_data clock gate.
 
 =============  =====  =====  ========  ===========================================
 Port           Dir    Width  Clock     Function
@@ -51,6 +54,10 @@ scan_in        in     8      core_clk  Scan chain inputs (shift mode)
 scan_out       out    8      core_clk  Scan chain outputs (shift mode)
 =============  =====  =====  ========  ===========================================
 
+Either clock may run below its rated frequency, at any ratio to the other.
+Each reset is then held for at least ten periods of the slower clock, and the
+bound of section 6.4 holds with obj_clk at 50 MHz.
+
 2.1 Handshakes
 --------------
 
@@ -67,8 +74,8 @@ reset withdraws an offered word.
 2.2 Timing
 ----------
 
-The port budgets in the table below are counted from the mean arrival of the
-port's clock at the block's registers.
+The port budgets in the table below are counted from the block's clock pins,
+so the clock tree's insertion delay lies inside the block's share.
 
 =============================  ========  ==========  ==========
 Ports                          Clock     Max (ns)    Min (ns)
@@ -141,7 +148,11 @@ resolution has finished.
 Within a frame the block takes one word per cycle. It stalls only while its
 run-end queue or union queue cannot take the run ends or unions that the
 words already inside may still produce. A frame with few runs therefore takes
-512 cycles from its first to its last measurement word.
+512 cycles from its first to its last measurement word when its frame start
+was not held, and 510 cycles from its third word to its last when it was.
+
+Between frames the block takes one word in every cycle, except while a frame
+start is held or the last words of the frame before still wait for a stall.
 
 The block also holds meas_ready low during a core reset and for the bank
 clear that follows it (at most 520 core_clk cycles after the reset ends).
@@ -193,11 +204,11 @@ Bits     Field   Type      Meaning
 
 Each measurement cell updates its own state with the working configuration
 of its frame. All sums are exact. Every value that is scaled down keeps its
-sign: sgn(v) is -1, 0 or 1, ``|v|`` is the magnitude, and ``rnd(a / d)`` is
-the quotient rounded to the nearest integer with halves away from zero,
-sgn(a) floor((|a| + floor(d / 2)) / d), so that rnd(-a / d) = -rnd(a / d).
+sign. With sgn(v) = -1, 0 or 1, rnd(a / d) is the quotient rounded to the
+nearest integer with halves away from zero,
+sgn(a) floor((abs(a) + floor(d / 2)) / d), so that rnd(-a / d) = -rnd(a / d).
 
-1. Decay, with c the decay code: Ld = L - sgn(L) ceil(|L| / 2^(c + 2)).
+1. Decay, with c the decay code: Ld = L - sgn(L) ceil(abs(L) / 2^(c + 2)).
    Every nonzero L moves at least one step toward zero.
 2. Evidence: L' = min(127, max(-127, Ld + SENSOR_MODEL[evidence])).
 3. The cell is occupied when L' is at least the occupied threshold.
@@ -273,7 +284,9 @@ Bits     Field           Meaning
 41       cluster_ovf     The frame had more than 32 clusters
 40       cut             The previous list stopped before its last word reached
                          the object FIFO
-39       restart         First list after a core reset
+39       restart         Set in the first header written into the object FIFO
+                         after a core reset. A header that an object reset
+                         empties from the FIFO takes the bit with it
 38:23    discarded       Words discarded between frames before this frame's
                          start, since the previous frame start or core reset,
                          saturating at 65535
@@ -330,8 +343,8 @@ B     1:0      0
 ------------
 
 A list is written into the object FIFO after its frame's resolution. When
-obj_ready stays high, the last word of a list is taken within 2,400 core_clk
-cycles of the frame's last measurement word. The resolution finishes and the
+obj_ready stays high from the frame's last measurement word on, the last
+word of a list is taken within 2,400 core_clk cycles of that word. The resolution finishes and the
 next frame can start whatever obj_ready does. When the next frame's
 resolution starts while a list is still being written into the FIFO, the rest
 of that list is dropped, and the next header has its cut bit set. Words that
@@ -341,7 +354,8 @@ are already in the FIFO are still delivered.
 =========
 
 Each reset is asserted asynchronously and released synchronously within its
-own domain, and must be held low for at least 200 ns. Scan mode bypasses the
+own domain, and must be held low for at least 200 ns (longer with a slow
+clock, section 2). Scan mode bypasses the
 release synchronisers, and both resets are held high in scan shift. The
 effect of each reset is given in the table below.
 
@@ -356,12 +370,16 @@ core_rst_n       All core_clk state returns to reset, the configuration
                  Words already in the FIFO can still appear for up to three
                  obj_clk cycles after the assertion, and then no word
                  appears until a new list arrives. The
-                 next header has its restart bit set and its cut bit
-                 clear.
+                 first header written into the FIFO after the release has
+                 its restart bit set, and its cut bit set only if a list
+                 has been dropped since.
 obj_rst_n        obj_valid falls and all obj_clk state returns to reset. The
                  object FIFO is emptied on both sides. A list being written
                  into the FIFO is dropped, and the next list's header has its
-                 cut bit set. The measurement side goes on undisturbed.
+                 cut bit set. A list that is ready during the reset is held
+                 until the release and then written, or dropped as in
+                 section 6.4 when the next resolution starts first. The
+                 measurement side goes on undisturbed.
 both             As both rows above, in any order of release.
 ===============  ==============================================================
 

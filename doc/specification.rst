@@ -65,8 +65,11 @@ reset, because an offered word must not be withdrawn by it.
 
 Each reset must be held low for at least 200 ns. This is ten obj_clk periods,
 more than the 120 ns that the two-stage reset copy and the four-stage pointer
-synchronisers need together in the slower domain. After a core reset the
-banks are cleared in 512 cycles with meas_ready low. The clear follows the
+synchronisers need together in the slower domain. Either clock may run
+below its rated frequency, at any ratio to the other. Each reset is then held
+for at least ten periods of the slower clock, and the bound of the dogf
+Interface Specification, section 6.4, holds with obj_clk at 50 MHz. After a
+core reset the banks are cleared in 512 cycles with meas_ready low. The clear follows the
 release and does not lengthen the reset.
 
 3. Memories
@@ -307,9 +310,7 @@ obj_data, obj_valid (out)      20.0 ns    9.0 ns       0.38 ns      10.62 ns
 
 With 4.08 ns inside, the first measurement flops, the skid buffer and the
 meas_ready flop are placed within about 150 um of their pins, and meas_ready
-has no logic after its flop. The budgets leave out the insertion delay,
-so a timing check referenced to the clock pins is still open. It is to be
-added after clock tree synthesis.
+has no logic after its flop.
 
 The macros' Liberty views are characterised only up to 0.04 ns of input
 transition and carry that as their limit, which is tighter than the standard
