@@ -432,9 +432,9 @@ module dogf_resolve
 
   // Engine sequence
   // Step 0 starts the four divisions by N and the first of seven multiplies.
-  // Each product arrives three steps after its issue, and each moment
+  // Each product arrives four steps after its issue, and each moment
   // division starts one step after its second product. The last quotient is
-  // complete after step 28.
+  // complete after step 29.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
@@ -449,7 +449,7 @@ module dogf_resolve
         end
         default: begin
           step <= step + 5'd1;
-          if (step == 5'd28) begin
+          if (step == 5'd29) begin
             engine_state <= ENGINE_IDLE;
           end
         end
@@ -458,7 +458,7 @@ module dogf_resolve
   end
 
   assign record_a_done = (engine_state == ENGINE_RUN) & (step == 5'd10);
-  assign record_b_done = (engine_state == ENGINE_RUN) & (step == 5'd28);
+  assign record_b_done = (engine_state == ENGINE_RUN) & (step == 5'd29);
 
   // Multiplies: N N, then N Sxx and Sx Sx, N Syy and Sy Sy, N Sxy and Sx Sy
   assign multiply_issue = (engine_state == ENGINE_RUN) & (step < 5'd7);
@@ -597,7 +597,7 @@ module dogf_resolve
   assign moment_dividend = {1'b0, central, 8'd0} + {19'd0, square[24:1]};
 
   for (genvar j = 0; j < 3; j++) begin : g_moment
-    localparam logic [4:0] FIRST = 5'(6 + 2 * j);
+    localparam logic [4:0] FIRST = 5'(7 + 2 * j);
     logic moment_start;
     logic moment_run;
 
@@ -621,7 +621,7 @@ module dogf_resolve
 
   dogf_clock_gate u_sign_gate (
     .clk       (clk),
-    .enable    ((engine_state == ENGINE_RUN) & (step == 5'd10)),
+    .enable    ((engine_state == ENGINE_RUN) & (step == 5'd11)),
     .scan_en   (scan_en),
     .gated_clk (sign_clk)
   );
