@@ -243,9 +243,18 @@ the member list of every root and numbers the clusters in root order.
 The statistics of a cluster are merged on read. Both ports of the moment
 table read the eight words of each member label into eight accumulators, and
 no merged sum is written back, because a read-modify-write merge needs three
-accesses per word. One reciprocal and about ten multiplies then give the
-record. The relabel runs in parallel and reads every bank address on port 1,
-maps the eight tags through an eight-port flop copy of the final map
+accesses per word. The record is then formed in 30 engine steps. One
+multiplier (24 x 18 bits, four stages) forms N N and the products of the
+central moments, N Sxx - Sx Sx, N Syy - Sy Sy and N Sxy - Sx Sy, which are
+kept as sign and magnitude. Four non-restoring dividers (10 quotient bits)
+divide 16 Sx, 16 Sy, 16 abs(Svx) and 16 abs(Svy) by N, and three (18
+quotient bits) divide 256 times the central moments by N N, each starting as
+its operands arrive. Every dividend carries half its divisor, which gives
+the rounding of the dogf Interface Specification, section 5.2, and the signs
+are put back afterwards, so mirror-image clusters give mirror-image records.
+
+The relabel runs in parallel with the statistics. It reads every bank
+address on port 1, maps the eight tags through an eight-port flop copy of the final map
 (64 x 6 bits) and writes them back on port 0. The macro gives at most two
 reads per cycle, so the map cannot be read from the label table at this rate.
 
@@ -260,13 +269,14 @@ Step after the last measurement word                                   Cycles
 =====================================================================  ======
 Pipeline drain and run-end queue drain (8 entries x 8 cycles)              80
 Root pass of 64 labels, one find step each, with member lists             140
-Statistics of 32 clusters, relabel of 512 addresses in parallel         1,100
+Statistics of 32 clusters, relabel of 512 addresses in parallel         1,450
 List drain (130 reads of 32 bits on port 1) and FIFO transfer             140
-Total (bound 2,400)                                                     1,460
+Total (bound 2,400)                                                     1,810
 =====================================================================  ======
 
-The statistics read up to 512 moment words over two ports and then take one
-reciprocal and about ten multiplies per cluster. The list drain is set by the
+The statistics read up to 512 moment words over two ports and then take
+about 33 cycles per cluster in the engine, handoff and record writes
+included. The list drain is set by the
 single read port, because 65 words at 50 MHz take only 103 core_clk cycles
 on the object port. The FIFO adds its
 four-stage pointer synchroniser and the output register.
@@ -595,7 +605,10 @@ stream_gaps       Idle cycles, withdrawn words and random obj_ready, two seeds
 review_a          Label reuse across frames, the W-shaped union, a diagonal at
                   each of the seven word boundaries, thin columns
 review_b          The d n d n pattern and five run ends per word at full rate,
-                  the comb pattern, label and cluster overflow
+                  the comb pattern, label and cluster overflow, then the
+                  arithmetic cases: one shape at several places against its
+                  exact covariance, mirror-image objects with and without
+                  Doppler, and positive and negative L and D decaying to zero
 commands          Configuration before the first frame, writes just before a
                   frame start, words with a bad sync or check field
 core_reset        Core resets at words 0, 1, 200 and 511 and inside a

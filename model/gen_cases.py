@@ -611,6 +611,121 @@ def gen_reset_mid_frame():
     return scenario
 
 
+# -----------------------------------------------------------------------------
+# Arithmetic cases
+# -----------------------------------------------------------------------------
+
+# Evidence 1 makes a cell occupied from any state and evidence 0 frees it, so
+# with both thresholds at 0 a frame shows exactly its evidence 1 cells.
+SHAPE_SENSOR_MODEL = (-128, 127, 6, 12, 24, -16, 3, 0)
+SHAPE_UPDATE = dict(RESET_UPDATE, occupied=0, dynamic=0)
+
+# Cells of each shape as (dx, dy) from the corner of its bounding box
+SHAPES = {
+    "line": ((0, 0), (1, 0), (2, 0)),
+    "plus": ((1, 0), (0, 1), (1, 1), (2, 1), (1, 2)),
+    "ell": ((0, 0), (1, 0), (0, 1)),
+}
+
+# One frame per row: shape name and corner (x, y) of every placement
+COVARIANCE_FRAMES = (
+    (("line", 1, 1), ("line", 58, 1), ("line", 6, 30), ("line", 58, 55), ("line", 1, 62)),
+    (("plus", 0, 0), ("ell", 5, 0), ("ell", 39, 12), ("plus", 29, 30), ("plus", 61, 61),
+     ("ell", 56, 62)),
+    (("ell", 56, 0), ("plus", 61, 0), ("plus", 0, 61), ("ell", 5, 62)),
+)
+
+# Cells as (y, x) and the measured velocity along both axes
+MIRROR_OBJECTS = (
+    (((10, 10), (10, 11), (10, 12)), 10),
+    (((40, 50), (40, 51), (40, 52)), -10),
+)
+MIRROR_DOPPLER_FRAMES = 10
+MIRROR_HOLD_FRAMES = 4
+
+DECAY_SENSOR_MODEL = (0, 3, -3, 12, 24, -16, 3, 0)
+DECAY_FRAMES = 5
+BELIEF_FRAMES = 3
+
+
+def shape_points(name, left, top):
+    return {(top + dy, left + dx) for dx, dy in SHAPES[name]}
+
+
+def gen_covariance_places():
+    scenario = Scenario("covariance_places", "one shape at several places gives one covariance",
+                        211)
+    scenario.word(sensor_model_word(SHAPE_SENSOR_MODEL))
+    scenario.word(update_word(**SHAPE_UPDATE))
+    for index, placements in enumerate(COVARIANCE_FRAMES):
+        frame = Frame(encode_cell(0))
+        for name, left, top in placements:
+            for y, x in shape_points(name, left, top):
+                frame.set(y, x, encode_cell(1))
+        scenario.frame(frame, ", ".join("%s at (%d, %d)" % placement for placement in placements))
+        scenario.expect(index, clusters=len(placements), clusters_found=len(placements))
+    return scenario
+
+
+def mirror_frame(doppler):
+    frame = Frame(encode_cell(0))
+    for points, velocity in MIRROR_OBJECTS:
+        for y, x in points:
+            if doppler:
+                frame.set(y, x, encode_cell(1, 1, velocity, velocity))
+            else:
+                frame.set(y, x, encode_cell(1))
+    return frame
+
+
+def gen_mirror_velocity():
+    scenario = Scenario("mirror_velocity", "mirror-image objects with and without Doppler", 221)
+    scenario.word(sensor_model_word(SHAPE_SENSOR_MODEL))
+    scenario.word(update_word(**SHAPE_UPDATE))
+    scenario.frame(Frame(encode_cell(0)), "no object")
+    scenario.expect(0, clusters=0)
+    for number in range(1, 1 + MIRROR_DOPPLER_FRAMES + MIRROR_HOLD_FRAMES):
+        doppler = number <= MIRROR_DOPPLER_FRAMES
+        scenario.frame(mirror_frame(doppler), "velocities +10 and -10, %s Doppler"
+                       % ("with" if doppler else "without"))
+        scenario.expect(number, clusters=2)
+    return scenario
+
+
+def gen_decay_zero():
+    scenario = Scenario("decay_zero", "small log-odds and belief decay to zero", 231)
+    scenario.word(sensor_model_word(DECAY_SENSOR_MODEL))
+    scenario.word(update_word(**dict(RESET_UPDATE, decay=0, occupied=1, dynamic=0)))
+    scenario.frame(Frame(encode_cell(0)), "no evidence")
+
+    frame = Frame(encode_cell(0))
+    frame.set(20, 20, encode_cell(1))
+    frame.set(40, 40, encode_cell(2))
+    scenario.frame(frame, "L = 3 at (20, 20) and L = -3 at (40, 40)")
+    for _ in range(DECAY_FRAMES):
+        scenario.frame(Frame(encode_cell(0)), "no evidence, L decays")
+
+    # L = 3 at decay code 0 takes three frames to reach 0
+    scenario.expect(0, clusters=0)
+    for index in (1, 2, 3):
+        scenario.expect(index, clusters=1)
+    for index in range(4, 2 + DECAY_FRAMES):
+        scenario.expect(index, clusters=0)
+
+    scenario.word(update_word(decay=0, occupied=0, dynamic=3, speed=0, step=3))
+    first = 2 + DECAY_FRAMES
+    frame = Frame(encode_cell(0))
+    frame.set(50, 10, encode_cell(1, 1, 2, -1))
+    scenario.frame(frame, "Doppler hit at (10, 50), D = 3")
+    scenario.expect(first, clusters=1)
+    frame = Frame(encode_cell(0))
+    frame.set(50, 10, encode_cell(1))
+    for index in range(BELIEF_FRAMES):
+        scenario.frame(frame, "(10, 50) occupied without Doppler, D decays")
+        scenario.expect(first + 1 + index, clusters=0)
+    return scenario
+
+
 SCENARIOS = {
     "workload": gen_workload,
     "workload_gaps": gen_workload_gaps,
@@ -623,6 +738,9 @@ SCENARIOS = {
     "overflow": gen_overflow,
     "commands": gen_commands,
     "reset_mid_frame": gen_reset_mid_frame,
+    "covariance_places": gen_covariance_places,
+    "mirror_velocity": gen_mirror_velocity,
+    "decay_zero": gen_decay_zero,
 }
 
 

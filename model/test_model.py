@@ -10,6 +10,7 @@ import os
 import random
 import sys
 import tempfile
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -53,46 +54,67 @@ def grid_of(points):
 
 def test_cell_update_reset_configuration():
     # Evidence 4 (+24) with a Doppler hit: occupied, D = 8, not yet dynamic.
+    # vx = rnd(15 / 8) = 2 and vy = rnd(-9 / 8) = -1.
     cell = dm.encode_cell(4, 1, 5, -3)
     state, dynamic, _ = dm.update_cell(dm.ZERO_STATE, cell, dm.Config(), NO_PRIORS)
-    assert (state.L, state.D, state.vx, state.vy) == (24, 8, 1, -2)
+    assert (state.L, state.D, state.vx, state.vy) == (24, 8, 2, -1)
     assert not dynamic
-    assert state.pack() == 0x01F02818
+    assert state.pack() == 0x01F84818
 
-    # Second frame: Ld = 24 - 3, L = 45, D = 16, vx = 20 >>> 3, vy = -19 >>> 3.
+    # Second frame: Ld = 24 - ceil(24 / 8) = 21, L = 45, D = 16,
+    # vx = rnd((15 + 10) / 8) = 3, vy = rnd((-9 - 5) / 8) = -2.
     state, dynamic, _ = dm.update_cell(state, cell, dm.Config(), NO_PRIORS)
-    assert (state.L, state.D, state.vx, state.vy) == (45, 16, 2, -3)
+    assert (state.L, state.D, state.vx, state.vy) == (45, 16, 3, -2)
     assert dynamic
 
-    # Evidence 5 (-16): still occupied, no hit, so D decays and the velocity is kept.
+    # Evidence 5 (-16): Ld = 45 - ceil(45 / 8) = 39, L = 23, still occupied.
+    # No hit, so D = 16 - ceil(16 / 4) = 12 and the velocity is kept.
     state, dynamic, _ = dm.update_cell(state, dm.encode_cell(5), dm.Config(), NO_PRIORS)
-    assert (state.L, state.D, state.vx, state.vy, dynamic) == (24, 12, 2, -3, True)
+    assert (state.L, state.D, state.vx, state.vy, dynamic) == (23, 12, 3, -2, True)
 
-    # Once free, D and the velocity are cleared.
+    # Ld = 23 - ceil(23 / 8) = 20, L = 4: free, so D and the velocity are cleared.
     state, dynamic, _ = dm.update_cell(state, dm.encode_cell(5), dm.Config(), NO_PRIORS)
-    assert (state.L, state.D, state.vx, state.vy, dynamic) == (24 - 3 - 16, 0, 0, 0, False)
+    assert (state.L, state.D, state.vx, state.vy, dynamic) == (4, 0, 0, 0, False)
 
 
 def test_cell_update_decay_and_limits():
-    # -50 >>> 3 is -7, so Ld = -43, and evidence 5 adds -16.
+    # Ld = -50 + ceil(50 / 8) = -43, and evidence 5 adds -16.
     state, _, _ = dm.update_cell(dm.CellState(L=-50), dm.encode_cell(5), dm.Config(), NO_PRIORS)
     assert state.L == -59
 
-    # Clamp at both ends.
+    # The same step for +50: Ld = 43, and evidence 2 adds 6.
+    state, _, _ = dm.update_cell(dm.CellState(L=50), dm.encode_cell(2), dm.Config(), NO_PRIORS)
+    assert state.L == 49
+
+    # Shift 3 moves L = 3 and L = -3 by one each.
+    for start, decayed in ((3, 2), (-3, -2), (1, 0), (-1, 0)):
+        state, _, _ = dm.update_cell(dm.CellState(L=start), dm.encode_cell(0), dm.Config(),
+                                     NO_PRIORS)
+        assert state.L == decayed
+
+    # Clamp at both ends: 127 - 32 + 127 and -127 + 32 - 128.
     state, _, _ = dm.update_cell(dm.CellState(L=127), dm.encode_cell(7), FAST, NO_PRIORS)
     assert state.L == 127
     state, _, _ = dm.update_cell(dm.CellState(L=-127), dm.encode_cell(1), FAST, NO_PRIORS)
     assert state.L == -127
 
-    # Occupied without a hit: D - (D >> 2).
-    state, _, _ = dm.update_cell(dm.CellState(L=100, D=31), dm.encode_cell(0), dm.Config(),
-                                 NO_PRIORS)
-    assert state.D == 24
+    # Occupied without a hit: D - ceil(D / 4), so 31 gives 23 and 1 gives 0.
+    for start, decayed in ((31, 23), (3, 2), (1, 0)):
+        state, _, _ = dm.update_cell(dm.CellState(L=100, D=start), dm.encode_cell(0),
+                                     dm.Config(), NO_PRIORS)
+        assert state.D == decayed
 
-    # Doppler below the speed threshold is no hit, but still blends the velocity.
+    # Doppler below the speed threshold is no hit, but still blends the velocity:
+    # D = 10 - 3, vx = rnd(46 / 8) = 6, vy = rnd(-37 / 8) = -5.
     state, _, _ = dm.update_cell(dm.CellState(L=100, D=10, vx=8, vy=-8),
                                  dm.encode_cell(0, 1, 2, 1), dm.Config(), NO_PRIORS)
-    assert (state.D, state.vx, state.vy) == (8, (6 + 40) >> 3, (3 - 40) >> 3)
+    assert (state.D, state.vx, state.vy) == (7, 6, -5)
+
+    # Halves round away from zero: rnd(4 / 8) = 1 and rnd(-4 / 8) = -1.
+    for mvx, vx, rounded in ((3, -1, 1), (-3, 1, -1)):
+        state, _, _ = dm.update_cell(dm.CellState(L=100, vx=vx), dm.encode_cell(0, 1, mvx, 0),
+                                     dm.Config(), NO_PRIORS)
+        assert state.vx == rounded
 
 
 def test_cell_update_prior():
@@ -103,8 +125,9 @@ def test_cell_update_prior():
     state, _, used = dm.update_cell(old, dm.encode_cell(0), dm.Config(), priors)
     assert (state.vx, state.vy, used) == (-4, 7, True)
 
+    # vx = rnd((30 - 20) / 8) = 1, vy = rnd((-30 + 35) / 8) = 1.
     state, _, _ = dm.update_cell(old, dm.encode_cell(0, 1, 10, -10), dm.Config(), priors)
-    assert (state.vx, state.vy) == ((30 - 20) >> 3, (-30 + 35) >> 3)
+    assert (state.vx, state.vy) == (1, 1)
 
     # An invalid prior falls back to the cell's own velocity.
     state, _, used = dm.update_cell(old, dm.encode_cell(0), dm.Config(), NO_PRIORS)
@@ -116,15 +139,21 @@ def test_cell_update_prior():
 # -----------------------------------------------------------------------------
 
 def test_small_cluster_record():
-    # N = 3, R = 21845, Sx = 7, Sy = 10, Sxx = 17, Syy = 34, Sxy = 23, Svx = 0, Svy = 4.
+    # N = 3, Sx = 7, Sy = 10, Sxx = 17, Syy = 34, Sxy = 23, Svx = 0, Svy = 4.
+    # cx = rnd(112 / 3) = 37, cy = rnd(160 / 3) = 53, vyq = rnd(64 / 3) = 21.
+    # sxx = rnd(256 (51 - 49) / 9) = 57, syy = rnd(256 (102 - 100) / 9) = 57,
+    # sxy = rnd(256 (69 - 70) / 9) = rnd(-28.4) = -28.
     record = dm.make_record(0, [(2, 3, 1, -1), (3, 3, 2, 0), (2, 4, -3, 5)])
     assert (record.n, record.cx, record.cy, record.vxq, record.vyq) == (3, 37, 53, 0, 21)
-    assert (record.sxx, record.syy, record.sxy) == (1450 - 1369, 2901 - 2809, 1962 - 1961)
+    assert (record.sxx, record.syy, record.sxy) == (57, 57, -28)
     word_a, word_b = record.words()
     assert word_a == (3 << 44) | (37 << 34) | (53 << 24) | (0 << 12) | 21
-    assert word_b == (1 << 62) | (81 << 39) | (92 << 21) | (1 << 2)
+    assert word_b == (1 << 62) | (57 << 39) | (57 << 21) | (((1 << 19) - 28) << 2)
 
-    # Negative velocity sum: -5 x 21845 >>> 12 = -27, sent as 12 bits.
+    # Velocity sums of 5 and -5 over three cells: rnd(80 / 3) = 27 either way.
+    record = dm.make_record(9, [(0, 0, 5, 0), (1, 0, 0, 0), (2, 0, 0, 0)])
+    assert record.vxq == 27
+    assert (record.words()[0] >> 12) & 0xFFF == 0x01B
     record = dm.make_record(9, [(0, 0, -5, 0), (1, 0, 0, 0), (2, 0, 0, 0)])
     assert record.vxq == -27
     assert (record.words()[0] >> 12) & 0xFFF == 0xFE5
@@ -144,11 +173,140 @@ def test_single_cell_record_at_port():
     first, second = model.frames
     assert (first.clusters, second.clusters) == (0, 1)
     word_a, word_b = second.words()[1:]
-    # N = 1: cx = 16 x, cy = 16 y, vxq = 16 vx, no spread.
-    assert word_a == (1 << 44) | (42 * 16 << 34) | (17 * 16 << 24) | (32 << 12) | (-48 & 0xFFF)
+    # N = 1: cx = 16 x, cy = 16 y, vxq = 16 vx, no spread. The cell carries
+    # (3, -2) after its second frame, which returns as the prior.
+    assert word_a == (1 << 44) | (42 * 16 << 34) | (17 * 16 << 24) | (48 << 12) | (-32 & 0xFFF)
     assert word_b == 1 << 62
-    assert model.priors[0] == (2, -3)
+    assert model.priors[0] == (3, -2)
     assert model.grid[17][42].tag == 0x40
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic properties
+# -----------------------------------------------------------------------------
+
+HALF = Fraction(1, 2)
+
+
+def exact_moments(cells):
+    """Exact cx, cy, sxx, syy, sxy of the cells (x, y), in record units."""
+    n = len(cells)
+    sx = sum(x for x, _ in cells)
+    sy = sum(y for _, y in cells)
+    sxx = sum(x * x for x, _ in cells)
+    syy = sum(y * y for _, y in cells)
+    sxy = sum(x * y for x, y in cells)
+    return (Fraction(16 * sx, n), Fraction(16 * sy, n),
+            Fraction(256 * (n * sxx - sx * sx), n * n),
+            Fraction(256 * (n * syy - sy * sy), n * n),
+            Fraction(256 * (n * sxy - sx * sy), n * n))
+
+
+def check_shape_record(record, cells):
+    seen = (record.cx, record.cy, record.sxx, record.syy, record.sxy)
+    for value, exact in zip(seen, exact_moments(cells)):
+        assert abs(value - exact) <= HALF, (cells, seen)
+        if exact.denominator == 1:
+            assert value == exact, (cells, seen)
+    assert record.n == len(cells)
+
+
+def test_shape_moments_do_not_depend_on_place():
+    for name, shape in gen_cases.SHAPES.items():
+        width = 1 + max(dx for dx, _ in shape)
+        height = 1 + max(dy for _, dy in shape)
+        moments = set()
+        for top in range(dm.GRID - height + 1):
+            for left in range(dm.GRID - width + 1):
+                cells = [(left + dx, top + dy) for dx, dy in shape]
+                record = dm.make_record(0, [(x, y, 0, 0) for x, y in cells])
+                check_shape_record(record, cells)
+                moments.add((record.sxx, record.syy, record.sxy))
+        assert len(moments) == 1, (name, sorted(moments))
+
+
+def test_covariance_places_case():
+    _, _, results = gen_cases.gen_covariance_places().run()
+    assert len(results) == len(gen_cases.COVARIANCE_FRAMES)
+    moments = {}
+    for result, placements in zip(results, gen_cases.COVARIANCE_FRAMES):
+        # clusters come in raster order of their first cell
+        shapes = sorted((min(gen_cases.shape_points(*placement)), placement)
+                        for placement in placements)
+        assert result.clusters == len(shapes)
+        for record, (_, placement) in zip(result.records, shapes):
+            cells = [(x, y) for y, x in gen_cases.shape_points(*placement)]
+            check_shape_record(record, cells)
+            moments.setdefault(placement[0], set()).add((record.sxx, record.syy, record.sxy))
+    assert sorted(moments) == sorted(gen_cases.SHAPES)
+    assert all(len(values) == 1 for values in moments.values()), moments
+
+
+def test_mirror_velocities():
+    # Blend: mirror-image measurements and priors give mirror-image velocities.
+    for mvx in range(-31, 32):
+        for prior in range(-31, 32):
+            plus, _, _ = dm.update_cell(dm.CellState(L=100, vx=prior, vy=-prior),
+                                        dm.encode_cell(0, 1, mvx, -mvx), dm.Config(), NO_PRIORS)
+            minus, _, _ = dm.update_cell(dm.CellState(L=100, vx=-prior, vy=prior),
+                                         dm.encode_cell(0, 1, -mvx, mvx), dm.Config(), NO_PRIORS)
+            assert (minus.vx, minus.vy) == (-plus.vx, -plus.vy), (mvx, prior)
+
+    # Record and prior of a cluster whose cells carry one velocity
+    for velocity in range(-31, 32):
+        for n in (1, 2, 3, 5, 7):
+            plus = dm.make_record(0, [(x, 0, velocity, -velocity) for x in range(n)])
+            minus = dm.make_record(0, [(x, 0, -velocity, velocity) for x in range(n)])
+            assert (plus.vxq, plus.vyq) == (16 * velocity, -16 * velocity)
+            assert (minus.vxq, minus.vyq) == (-plus.vxq, -plus.vyq)
+            assert dm.rnd(plus.vxq, 16) == velocity
+
+    # At the port: two objects at +10 and -10 with Doppler, then without
+    _, _, results = gen_cases.gen_mirror_velocity().run()
+    held = None
+    for result in results[1:]:
+        plus, minus = result.records
+        assert (minus.vxq, minus.vyq) == (-plus.vxq, -plus.vyq), result.frame
+        if result.frame <= gen_cases.MIRROR_DOPPLER_FRAMES:
+            held = (plus.vxq, plus.vyq)
+        else:
+            assert (plus.vxq, plus.vyq) == held, result.frame
+    assert held[0] > 0 and held[1] > 0
+    assert len(results) == 1 + gen_cases.MIRROR_DOPPLER_FRAMES + gen_cases.MIRROR_HOLD_FRAMES
+
+
+def test_decay_reaches_zero():
+    # L and -L without evidence: mirror images, at least one step per frame
+    for decay in range(4):
+        config = dm.Config((0,) * 8, decay=decay)
+        for start in range(1, 128):
+            plus = dm.CellState(L=start)
+            minus = dm.CellState(L=-start)
+            for _ in range(start):
+                if plus.L == 0:
+                    break
+                before = plus.L
+                plus, _, _ = dm.update_cell(plus, dm.encode_cell(0), config, NO_PRIORS)
+                minus, _, _ = dm.update_cell(minus, dm.encode_cell(0), config, NO_PRIORS)
+                assert minus.L == -plus.L, (decay, start)
+                assert 0 <= plus.L < before, (decay, start)
+            assert plus.L == 0 and minus.L == 0, (decay, start)
+
+    # D of a cell held occupied by the lowest threshold, without a hit
+    config = dm.Config((0,) * 8, occupied=-127)
+    for start in range(1, 32):
+        state = dm.CellState(D=start)
+        for _ in range(start):
+            if state.D == 0:
+                break
+            before = state.D
+            state, _, _ = dm.update_cell(state, dm.encode_cell(0), config, NO_PRIORS)
+            assert 0 <= state.D < before, start
+        assert state.D == 0, start
+
+    # At the port: L = 3 is gone after three frames, D = 3 after one
+    _, _, results = gen_cases.gen_decay_zero().run()
+    assert [result.clusters for result in results] == [0, 1, 1, 1, 0, 0, 0, 1, 0, 0, 0]
 
 
 # -----------------------------------------------------------------------------

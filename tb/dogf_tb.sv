@@ -515,6 +515,7 @@ module dogf_tb;
   bit          obj_reset_seen  = 0;
   logic        obj_valid_sample = 1'b0;
   logic [63:0] obj_data_sample  = '0;
+  logic [63:0] seen_words [$];
 
   function automatic int next_list_start();
     return list_head >= 0 ? list_end : ctx_pos;
@@ -664,6 +665,7 @@ module dogf_tb;
   function automatic void take_object(logic [63:0] word);
     object_words++;
     last_progress = core_cycle;
+    seen_words.push_back(word);
     if (carry_pending) begin
       carry_pending = 0;
       if (word !== carry_word)
@@ -828,6 +830,341 @@ module dogf_tb;
   endtask
 
   // ===========================================================================
+  // Arithmetic case checks
+  // ===========================================================================
+  // These judge the object words seen against the stimulus alone, apart from
+  // the expected lists.
+  localparam int GRID         = 64;
+  localparam int MAX_PARTS    = 64;
+  localparam int SHAPE_SPAN   = 8;
+
+  // L = 3 at decay code 0 steps 3, 2, 1, 0 from frame 1, and D = 3 steps to 2
+  // below the dynamic threshold of 3 after frame 7
+  localparam int DECAY_FRAMES = 11;
+  localparam int DECAY_CLUSTERS [DECAY_FRAMES] = '{0, 1, 1, 1, 0, 0, 0, 1, 0, 0, 0};
+
+  int          seen_lists  [$];
+  logic [15:0] grid_cell   [GRID][GRID];
+  int          grid_part   [GRID][GRID];
+  int          part_count;
+  longint      part_n      [MAX_PARTS];
+  longint      part_sx     [MAX_PARTS];
+  longint      part_sy     [MAX_PARTS];
+  longint      part_sxx    [MAX_PARTS];
+  longint      part_syy    [MAX_PARTS];
+  longint      part_sxy    [MAX_PARTS];
+  int          part_left   [MAX_PARTS];
+  int          part_top    [MAX_PARTS];
+  logic [63:0] part_shape  [MAX_PARTS];
+  int          part_mvx    [MAX_PARTS];
+  bit          grid_doppler;
+
+  // Complete lists among the words seen, by index of their header
+  function automatic void split_seen_lists();
+    int head;
+    seen_lists.delete();
+    head = 0;
+    while (head < seen_words.size()) begin
+      if (seen_words[head][63] !== 1'b1) begin
+        fail($sformatf("object word %0d seen is %h, where a header was due", head, seen_words[head]));
+        return;
+      end
+      if (head + 1 + 2 * int'(seen_words[head][55:50]) > seen_words.size()) begin
+        fail($sformatf("list with header %h seen incomplete", seen_words[head]));
+        return;
+      end
+      seen_lists.push_back(head);
+      head += 1 + 2 * int'(seen_words[head][55:50]);
+    end
+  endfunction
+
+  function automatic int seen_frame(int list);
+    return int'(seen_words[seen_lists[list]][62:56]);
+  endfunction
+
+  function automatic int seen_clusters(int list);
+    return int'(seen_words[seen_lists[list]][55:50]);
+  endfunction
+
+  function automatic logic [63:0] seen_record(int list, int cluster, int half);
+    return seen_words[seen_lists[list] + 1 + 2 * cluster + half];
+  endfunction
+
+  // Cells of one frame of a case, as its stimulus gives them
+  function automatic void load_grid(int index, int frame);
+    int e;
+    int w;
+    e = frame_end_event(index, frame);
+    w = FRAME_WORDS;
+    while (w > 0 && e > case_stim_first[index]) begin
+      e--;
+      if (stim_kind[e] == "W") begin
+        w--;
+        for (int i = 0; i < 8; i++)
+          grid_cell[w / 8][8 * (w % 8) + i] = stim_word[e][16 * i +: 16];
+      end
+    end
+  endfunction
+
+  // 8-connected parts of the evidence 1 cells, numbered in raster order of
+  // their first cell, with their sums and shapes
+  function automatic void find_parts();
+    int stack_x [$];
+    int stack_y [$];
+    int x;
+    int y;
+    int nx;
+    int ny;
+    int p;
+
+    // The grid is walked by one flat index, because Verilator unrolls nested
+    // loops of 64 steps into gigabytes of C++.
+    part_count   = 0;
+    grid_doppler = 0;
+    for (int place = 0; place < GRID * GRID; place++) begin
+      grid_part[place / GRID][place % GRID] = -1;
+      if (grid_cell[place / GRID][place % GRID][3])
+        grid_doppler = 1;
+    end
+
+    for (int place = 0; place < GRID * GRID; place++) begin
+      y = place / GRID;
+      x = place % GRID;
+      if (grid_cell[y][x][2:0] != 3'd1 || grid_part[y][x] >= 0)
+        continue;
+      if (part_count == MAX_PARTS) begin
+        fail("the stimulus holds more parts than the bench keeps");
+        return;
+      end
+      p = part_count;
+      part_count++;
+      part_n[p]    = 0;
+      part_sx[p]   = 0;
+      part_sy[p]   = 0;
+      part_sxx[p]  = 0;
+      part_syy[p]  = 0;
+      part_sxy[p]  = 0;
+      part_left[p] = x;
+      part_top[p]  = y;
+      part_mvx[p]  = 0;
+      grid_part[y][x] = p;
+      stack_x.push_back(x);
+      stack_y.push_back(y);
+      while (stack_x.size() > 0) begin
+        x = stack_x.pop_back();
+        y = stack_y.pop_back();
+        part_n[p]++;
+        part_sx[p]  += x;
+        part_sy[p]  += y;
+        part_sxx[p] += x * x;
+        part_syy[p] += y * y;
+        part_sxy[p] += x * y;
+        if (x < part_left[p])
+          part_left[p] = x;
+        if (grid_cell[y][x][3])
+          part_mvx[p] = int'($signed(grid_cell[y][x][9:4]));
+        for (int neighbour = 0; neighbour < 9; neighbour++) begin
+          nx = x + neighbour % 3 - 1;
+          ny = y + neighbour / 3 - 1;
+          if (nx >= 0 && nx < GRID && ny >= 0 && ny < GRID &&
+              grid_cell[ny][nx][2:0] == 3'd1 && grid_part[ny][nx] < 0) begin
+            grid_part[ny][nx] = p;
+            stack_x.push_back(nx);
+            stack_y.push_back(ny);
+          end
+        end
+      end
+    end
+
+    // Shapes as cell masks from the corner of their bounding box
+    for (p = 0; p < part_count; p++)
+      part_shape[p] = '0;
+    for (int place = 0; place < GRID * GRID; place++) begin
+      y = place / GRID;
+      x = place % GRID;
+      p = grid_part[y][x];
+      if (p < 0)
+        continue;
+      if (x - part_left[p] >= SHAPE_SPAN || y - part_top[p] >= SHAPE_SPAN)
+        fail($sformatf("part at (%0d, %0d) is wider than the bench's shape mask", part_left[p], part_top[p]));
+      else
+        part_shape[p][SHAPE_SPAN * (y - part_top[p]) + x - part_left[p]] = 1'b1;
+    end
+  endfunction
+
+  // seen lies within 1 of numerator / denominator, and equals it when whole
+  function automatic bit near_quotient(longint seen, longint numerator, longint denominator);
+    longint error;
+    error = seen * denominator - numerator;
+    if (numerator % denominator == 0)
+      return error == 0;
+    return error <= denominator && error >= -denominator;
+  endfunction
+
+  function automatic real quotient(longint numerator, longint denominator);
+    return real'(numerator) / real'(denominator);
+  endfunction
+
+  // Every record of one shape carries one covariance, near the exact one
+  function automatic void check_covariance_places(int index);
+    logic [63:0] shape_keys [$];
+    longint      shape_moments [$];
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    longint      n;
+    longint      moments [3];
+    longint      exact [3];
+    string       names [3];
+    int          frame;
+    int          known;
+    int          shapes_seen;
+
+    names       = '{"sxx", "syy", "sxy"};
+    split_seen_lists();
+    shapes_seen = 0;
+    foreach (seen_lists[list]) begin
+      frame = seen_frame(list);
+      load_grid(index, frame);
+      find_parts();
+      if (seen_clusters(list) != part_count) begin
+        fail($sformatf("covariance frame %0d: %0d clusters seen, the stimulus has %0d shapes",
+                       frame, seen_clusters(list), part_count));
+        continue;
+      end
+      for (int c = 0; c < part_count; c++) begin
+        word_a     = seen_record(list, c, 0);
+        word_b     = seen_record(list, c, 1);
+        n          = part_n[c];
+        moments[0] = longint'(word_b[56:39]);
+        moments[1] = longint'(word_b[38:21]);
+        moments[2] = longint'($signed(word_b[20:2]));
+        exact[0]   = 256 * (n * part_sxx[c] - part_sx[c] * part_sx[c]);
+        exact[1]   = 256 * (n * part_syy[c] - part_sy[c] * part_sy[c]);
+        exact[2]   = 256 * (n * part_sxy[c] - part_sx[c] * part_sy[c]);
+        if (longint'(word_a[56:44]) != n) begin
+          fail($sformatf("covariance frame %0d cluster %0d: N = %0d, the shape at (%0d, %0d) has %0d cells",
+                         frame, c, word_a[56:44], part_left[c], part_top[c], n));
+          continue;
+        end
+        if (!near_quotient(longint'(word_a[43:34]), 16 * part_sx[c], n) ||
+            !near_quotient(longint'(word_a[33:24]), 16 * part_sy[c], n))
+          fail($sformatf("covariance frame %0d cluster %0d at (%0d, %0d): centroid (%0d, %0d), exact (%0.2f, %0.2f)",
+                         frame, c, part_left[c], part_top[c], word_a[43:34], word_a[33:24],
+                         quotient(16 * part_sx[c], n), quotient(16 * part_sy[c], n)));
+        for (int m = 0; m < 3; m++)
+          if (!near_quotient(moments[m], exact[m], n * n))
+            fail($sformatf("covariance frame %0d cluster %0d at (%0d, %0d): %s %0d, exact %0.2f",
+                           frame, c, part_left[c], part_top[c], names[m], moments[m], quotient(exact[m], n * n)));
+
+        known = -1;
+        foreach (shape_keys[s])
+          if (shape_keys[s] == part_shape[c])
+            known = s;
+        if (known < 0) begin
+          shape_keys.push_back(part_shape[c]);
+          for (int m = 0; m < 3; m++)
+            shape_moments.push_back(moments[m]);
+        end else begin
+          shapes_seen++;
+          if (shape_moments[3 * known] != moments[0] || shape_moments[3 * known + 1] != moments[1] ||
+              shape_moments[3 * known + 2] != moments[2])
+            fail($sformatf("covariance frame %0d: shape at (%0d, %0d) has sxx, syy, sxy %0d, %0d, %0d, the same shape before %0d, %0d, %0d",
+                           frame, part_left[c], part_top[c], moments[0], moments[1], moments[2],
+                           shape_moments[3 * known], shape_moments[3 * known + 1], shape_moments[3 * known + 2]));
+        end
+      end
+    end
+    if (shapes_seen == 0)
+      fail("covariance case: no shape was seen at two places");
+  endfunction
+
+  // Mirror-image objects report mirror-image velocities, and without Doppler
+  // each holds the velocity of its last frame with Doppler
+  function automatic void check_mirror_velocity(int index);
+    logic [63:0] word;
+    int          frame;
+    int          vx [2];
+    int          vy [2];
+    int          held_vx [2];
+    int          held_vy [2];
+    int          measured [2];
+    bit          held;
+    int          positive;
+    int          holding_lists;
+
+    split_seen_lists();
+    held          = 0;
+    positive      = -1;
+    holding_lists = 0;
+    foreach (seen_lists[list]) begin
+      frame = seen_frame(list);
+      load_grid(index, frame);
+      find_parts();
+      if (part_count == 0 && seen_clusters(list) == 0)
+        continue;
+      if (part_count != 2 || seen_clusters(list) != 2) begin
+        fail($sformatf("mirror frame %0d: %0d clusters seen, %0d objects in the stimulus, 2 expected",
+                       frame, seen_clusters(list), part_count));
+        continue;
+      end
+      for (int c = 0; c < 2; c++) begin
+        word  = seen_record(list, c, 0);
+        vx[c] = int'($signed(word[23:12]));
+        vy[c] = int'($signed(word[11:0]));
+      end
+      if (vx[1] != -vx[0] || vy[1] != -vy[0])
+        fail($sformatf("mirror frame %0d: velocities (%0d, %0d) and (%0d, %0d) are not mirror images",
+                       frame, vx[0], vy[0], vx[1], vy[1]));
+
+      if (grid_doppler) begin
+        measured[0] = part_mvx[0];
+        measured[1] = part_mvx[1];
+        positive    = part_mvx[0] > 0 ? 0 : 1;
+        held_vx     = vx;
+        held_vy     = vy;
+        held        = 1;
+      end else if (held) begin
+        holding_lists++;
+        for (int c = 0; c < 2; c++)
+          if (vx[c] != held_vx[c] || vy[c] != held_vy[c])
+            fail($sformatf("mirror frame %0d without Doppler: cluster %0d (measured %0d) moved from (%0d, %0d) to (%0d, %0d)",
+                           frame, c, measured[c], held_vx[c], held_vy[c], vx[c], vy[c]));
+      end
+    end
+    if (!held || holding_lists == 0)
+      fail("mirror case: no frame without Doppler followed a frame with Doppler");
+    else if (held_vx[positive] <= 0 || held_vy[positive] <= 0)
+      fail($sformatf("mirror case: the positive object's velocity is (%0d, %0d)",
+                     held_vx[positive], held_vy[positive]));
+  endfunction
+
+  // Small log-odds and belief reach zero, so the objects leave the list
+  function automatic void check_decay_zero();
+    int frame;
+    split_seen_lists();
+    if (seen_lists.size() != DECAY_FRAMES)
+      fail($sformatf("decay case: %0d lists seen, %0d expected", seen_lists.size(), DECAY_FRAMES));
+    foreach (seen_lists[list]) begin
+      frame = seen_frame(list);
+      if (frame < DECAY_FRAMES && seen_clusters(list) != DECAY_CLUSTERS[frame])
+        fail($sformatf("decay frame %0d: %0d clusters seen, %0d expected",
+                       frame, seen_clusters(list), DECAY_CLUSTERS[frame]));
+    end
+  endfunction
+
+  function automatic void check_arithmetic(int index);
+    case (case_names[index])
+      "covariance_places":
+        check_covariance_places(index);
+      "mirror_velocity":
+        check_mirror_velocity(index);
+      "decay_zero":
+        check_decay_zero();
+      default: ;
+    endcase
+  endfunction
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
   task automatic play_case(int index);
@@ -883,9 +1220,14 @@ module dogf_tb;
   endtask
 
   task automatic run_cases(string names[$]);
+    int index;
     junk_when_idle = 1;
-    foreach (names[i])
-      play_case(load_case(names[i]));
+    foreach (names[i]) begin
+      index = load_case(names[i]);
+      seen_words.delete();
+      play_case(index);
+      check_arithmetic(index);
+    end
   endtask
 
   // Core reset in each cycle of a list transfer: every pass restarts the
@@ -1207,7 +1549,11 @@ module dogf_tb;
         run_cases(names);
       end
       "review_b": begin
-        names = '{"dndn", "comb", "overflow"};
+        names = '{"dndn", "comb", "overflow", "covariance_places", "mirror_velocity", "decay_zero"};
+        run_cases(names);
+      end
+      "arithmetic": begin
+        names = '{"covariance_places", "mirror_velocity", "decay_zero"};
         run_cases(names);
       end
       "commands": begin
