@@ -19,9 +19,15 @@ net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification.
 
-The block is not signed off. The views in ``views/`` are release 1.0, built
-from the routed database of the release run at 8a1704a, and the misses that
-matter to the chip are listed in section 11.
+The block is not signed off, and the misses that matter to the chip are
+listed in section 11. The abstract in ``views/`` is that of run r22 M and
+the timing models are those of run r23 Q. Both were built from layouts of
+the RTL before the resolution unit's records and the lanes' decay and blend
+were rounded as the dogf Interface Specification, sections 5.2 and 6.3, now
+gives, and no layout of the present RTL has been finished. The ports, pins
+and outline are the same in both, and the timing models will be replaced
+with those of the new layout. The figures in the tables below name the run
+they come from.
 
 2. Ports
 ========

@@ -1,0 +1,164 @@
+..
+   =========================================================================
+   r24_arithmetic.rst : rounding of the cell update and the records, and
+   the layout of the new RTL started
+   =========================================================================
+
+####################################################################
+Run r24: Arithmetic of the Cell Update and the Records
+####################################################################
+
+1. Runs
+=======
+
+=========  =========  =======  ================================================
+Run        Commit     Threads  What ran
+=========  =========  =======  ================================================
+bench old  307b149    1 each   the new arithmetic cases and checks (section 3)
+                               on the RTL before the change, Verilator
+bench      6663049    3        ``signoff run --only
+                               lock,design,bench,coverage,mutants``
+A0         2959d30    12       an empty build folder, ``make release-views``;
+                               stopped after the placement (section 4)
+A          16617a6    12       an empty build folder, ``make
+                               release-views``; in its placement stages at
+                               landing (section 5)
+=========  =========  =======  ================================================
+
+2. Faults and Fix
+=================
+
+Three faults sat in the arithmetic that the dogf Interface Specification
+gave in sections 5.2, 5.4 and 6.3, and that the RTL and the model followed
+bit for bit.
+
+- The records took the reciprocal R = floor(65536 / N), which lies below
+  65536 / N whenever N is not a power of two. cx = (Sx R) >> 12 then came
+  out up to a sixteenth short, and sxx = ((Sxx R) >> 8) - cx cx kept about
+  2 cx times that shortfall. A 3-cell line at x = 58 to 60 gave sxx 2044
+  against the exact 170.67, and 233 at x = 1 to 3.
+- The same truncation made vxq one sixteenth low for a positive sum and
+  exact for a negative one, the prior vxq >>> 4 then lost a whole LSB a
+  frame, and the blend (3 mvx + 5 px) >>> 3 floored as well. An object at
+  +10 settled at vxq 95 while its mirror image at -10 settled at -160, and
+  without Doppler the positive one faded by 16 a frame.
+- L - (L >>> (c + 2)) leaves L = 1 to 2^(c + 2) - 1 unchanged, and
+  D - (D >> 2) leaves D = 1 to 3 unchanged, so small positive values never
+  decayed.
+
+The specification now rounds every scaled signed value with rnd, to nearest
+with halves away from zero, so rnd(-a / d) = -rnd(a / d). Each decay step is
+sgn(v) ceil(abs(v) / 2^k), the blend and the prior use rnd, and the records
+are rnd(16 Sx / N) and so on for the means and rnd(256 (N Sxx - Sx Sx) /
+(N N)) for the moments, which do not depend on where a shape lies.
+
+In the lanes a positive level takes a bias of 2^(c + 2) - 1 before its
+shift, the belief a bias of 3, and the blend a bias of 4 or 3 by its sign.
+The resolution unit forms N N and the six products of the central moments in
+its multiplier and divides with seven dividers that each start as their
+operands arrive: four by N (10 quotient bits) for cx, cy, abs(vxq) and
+abs(vyq), three by N N (18 bits) for sxx, syy and abs(sxy). Each dividend
+carries half its divisor, which gives the rounding, and the signs are put
+back afterwards (dogf Block Specification, section 4.5). The reference model
+follows the same rules in rnd and decay_step, and every case was
+regenerated.
+
+3. Tests
+========
+
+Three cases were added to the generator and to the bench's review_b run
+(the sign-off allows twelve bench runs, so no thirteenth was listed), and
+``+test=arithmetic`` plays them alone:
+
+=================  ==========================================================
+Case               Content and the bench's own check
+=================  ==========================================================
+covariance_places  A 3-cell line, a 5-cell plus and a 3-cell L at several
+                   places; one shape's moments equal everywhere and within 1
+                   of 256 times the exact covariance
+mirror_velocity    Objects at +10 and -10 with Doppler for ten frames, then
+                   without; the two velocities exact negatives, held without
+                   Doppler
+decay_zero         L = +3 and -3, and a belief of 3, with no evidence; no
+                   cluster once they have decayed
+=================  ==========================================================
+
+On 307b149's RTL every bench run failed with the new cases and the
+regenerated lists, the arithmetic run alone with 179 errors. With the error
+limit raised, the bench's own checks printed::
+
+   covariance frame 0 cluster 1 at (58, 1): sxx 2044, exact 170.67
+   mirror frame 4: velocities (95, 95) and (-160, -160) are not mirror images
+   mirror frame 11 without Doppler: cluster 0 (measured 10) moved from (95, 95) to (79, 79)
+   decay frame 4: 1 clusters seen, 0 expected
+
+The model tests gained the same three properties (every position of each
+shape on the grid, the blend over all inputs, decay codes 0 to 3); all of
+them fail on the old model. On 16617a6 the 13 bench runs pass, and the
+sign-off groups at 6663049 give::
+
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 255 s
+   figures: bench_best_frame_cycles=512 bench_object_latency_cycles=1357
+
+===================================  ==========  ==========  ==============
+Figure                               Before      After       Bound
+===================================  ==========  ==========  ==============
+Best frame (cycles)                  512         512         4,096 / lanes
+Object latency, workload (cycles)    976         1,357       2,400
+Object latency, most of any run      (not kept)  1,585       2,400
+Lines, branches (%)                  99.6, 99.3  99.6, 99.3  90
+Mutants, control mutants (%)         93.3, 100   93.3, 100   85, 70
+Cells after synthesis                34,148      38,702      about 36,000
+===================================  ==========  ==========  ==============
+
+The latency rose because a cluster now takes 30 engine steps where the
+reciprocal and ten multiplies took about 20. The most of any run is the
+review_b run's NOTE line (its overflow case has 32 clusters). The two
+surviving mutants are the same as before (README, Open).
+
+4. First Placement
+==================
+
+Run A0 synthesised 2959d30 to 38,002 cells and placed it. The placed
+design (ideal clocks, ss, placement parasitics) showed the labeler's known
+paths at -2.955 ns and 48 new failing endpoints in the resolution unit::
+
+   u_resolve.u_multiply.partial_low[28]/D (VIOLATED) -1.360
+   u_resolve.u_multiply.partial_mid[28]/D (VIOLATED) -1.004
+   u_resolve.g_moment[2].u_divide.remainder[11]/D (VIOLATED) -0.189
+
+The multiplier's partial products were 24 x 6 bits in one stage, and the
+restoring dividers compared, subtracted and then selected through a
+high-fanout select (two buf_12 after the 26-bit compare). 16617a6 makes
+the dividers non-restoring, so a step adds or subtracts the divisor by the
+remainder's sign, one adder with no select after it, and gives the
+multiplier a fourth stage: six 24 x 3 partial products, summed in pairs and
+then as before. The bench results and record fields did not change. Run A0
+was stopped and A started from an empty build folder.
+
+5. Layout of the New RTL
+========================
+
+Run A (16617a6, 12 threads) synthesised 38,702 cells, and its floorplan's
+starting utilization is 0.4547 on the same outline (A0: 0.4544; the
+floorplan check allows 0.45 +- 0.005, and passed on A0's placement). Its placement stages were running
+when this work was landed, so no route, ECO, hand-off view or sign-off of
+the new RTL exists. The build folder is kept outside the repository, and
+``make release-views`` followed by ``make signoff SIGNOFF_ARGS=--record``
+in a checkout of 16617a6 or later resumes from the last finished stage.
+
+6. Open
+=======
+
+- The layout and sign-off of the new RTL (run A). Until then, views/,
+  runs/signoff.csv and the layout figures in the README are of 307b149's
+  RTL.
+- The cell count after synthesis, 38,702, lies 7.5% above the planned
+  36,000.
+- The mirror case settles at 9 and -9 for a measured 10, since
+  rnd((30 + 45) / 8) = 9; one LSB short, as the 6-bit state allows.
+- The -3 cell of decay_zero never shows at the port (negative values
+  already decayed before), so the symmetry of L and -L is tested only in
+  the model.

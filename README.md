@@ -12,6 +12,23 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
+**Main's RTL is newer than every layout below.** From 2959d30 and 16617a6
+on, the cell update and the records follow the arithmetic of the dogf
+Interface Specification, sections 5.2, 5.4 and 6.3: every decay step moves
+a nonzero log-odds or belief at least one toward zero, the velocity blend,
+the means and the priors are rounded to nearest with halves away from zero,
+and the moments are taken about the exact mean, so they no longer depend on
+where a cluster lies (runs/r24_arithmetic.rst). The RTL passes every bench
+run, with coverage and mutants above their bars (`signoff run --only
+lock,design,bench,coverage,mutants` at 6663049), and synthesises to 38,702
+cells. Its layout, run r24 A from an empty build folder at 16617a6, was in
+its placement stages when this was landed and has not been routed or
+signed off. **Every layout, timing and sign-off figure below,
+runs/signoff.csv and the timing models in views/ come from the RTL of
+307b149 and before** (runs r22 M to r23 Q), so they are not true of main's
+RTL until run r24 A's sign-off replaces them. The ports, pins and abstract
+are unchanged by the arithmetic.
+
 **Release 1.0** is commit 9560e58 (tag `release-1.0`), built by the
 clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
 **The block is not signed off.** Since release 1.0 the placement is spread
@@ -173,12 +190,12 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 36,000 | 34,148 after synthesis (31,467 logic cells) | release, 8a1704a |
+| Cells | about 36,000 | 38,702 after synthesis (r24 A, the resolution unit's multiplier and seven dividers); 34,148 before the arithmetic changed | r24 A, 16617a6; release, 8a1704a |
 | Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
 | Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
-| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | r15 H (bench) |
-| Object list latency | <= 2,400 core_clk cycles | 976 | r15 H (bench) |
+| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 6663049 (r15 H the same) |
+| Object list latency | <= 2,400 core_clk cycles | 1,357 (workload figure); 1,585 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 6663049; r15 H |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
 | Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
@@ -195,8 +212,8 @@ every figure through an SRAM is an estimate.
 | DRC | clean | clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
 | LVS | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Antennas | none | none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | release, 8a1704a |
-| Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors in r15 E) | release, 8a1704a |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 6663049 (release the same) |
+| Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 6663049 |
 
 The run records are runs/r23_slow_cells.rst, runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
@@ -208,9 +225,12 @@ runs/r08_gate_copies.rst.
 
 Closed:
 
-- The full RTL at eight lanes passes all twelve bench runs on the RTL, the
-  synthesised and the final netlist, with coverage and mutants above their
-  bars. The RTL is frozen at 747b70c (runs/freeze.rst).
+- The full RTL at eight lanes passes all twelve bench runs on the RTL, with
+  coverage and mutants above their bars (at 6663049). The RTL was frozen at
+  747b70c (runs/freeze.rst) and changed again at 2959d30 and 16617a6 for the
+  arithmetic of the cell update and the records (runs/r24_arithmetic.rst);
+  the synthesised and final netlists of the new RTL have not been
+  simulated, since its layout has not been finished.
 - The placement no longer packs the labeler: at a target density of 0.30
   with the routability mode the detailed route took 24 minutes and left 42
   markers (release: 2 h 9 min, 1,200), all between fixed trunk nets and
@@ -259,7 +279,6 @@ was routed again below met3; a net that the incremental global route
 leaves without guides gets guides over its pins before the detailed route;
 a route that stops on a pin without access is routed again in a new
 session.
-CI runs `make ci` with three jobs side by side.
 
 Since run r20 (runs/r20_trunk_reroute.rst): each trunk net that an ECO
 round routes again gets the clock rule and a global route of its own on
@@ -299,6 +318,14 @@ pass).
 
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
+- The layout of main's RTL (run r24 A, 16617a6, 12 threads, from an empty
+  build folder) is not finished: no route, ECO, hand-off views or sign-off
+  of it exist, and its figures will replace those below, which belong to
+  the RTL of 307b149. At its first placement (2959d30) the resolution
+  unit's multiplier and moment dividers missed setup by up to 1.36 ns and
+  0.19 ns with ideal clocks; 16617a6 restructured both
+  (runs/r24_arithmetic.rst section 4).
+
 - Setup meets in r23 Q (+0.003 ns) with main's ECO on r22 M's route, but
   only ten sign-off groups ran on Q (drc, lvs, power, ir, corners and the
   others did not), and the electrical check fails there: 8 pins of the
@@ -335,8 +362,8 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
 - Placement by data flow: unit regions and held bank cells missed setup by
   10 to 18 ns at the clock stage (runs/r09_placement_trials.rst); the flow
   keeps timing-driven placement, now at a density of 0.30.
-- meas_valid is not registered before its first logic: it feeds the skid
-  buffer's write enables and the meas_ready flop directly, where the plan asks
+- meas_valid and obj_ready are not registered before their first logic
+  (dogf Interface Specification, section 2, names both), where the plan asks
   for a flop first.
 - Two mutants survive. The labeler's union-queue stall cannot rise in the
   whole block, because the moment unit's stall always holds the words first.
