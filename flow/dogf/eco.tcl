@@ -578,7 +578,12 @@ proc swap_npc_fillers {swaps} {
 # output, a port) is listed and left.
 # A pin's limit is the one that the violator report gives, else the
 # design's own limit in the SDC.
-proc slew_check_pins {} {
+# The pins are taken against the design limit lowered to slew_share of it,
+# so that pins just below the limit are mended too: in run r23 Q the
+# antenna-only round found the scan-enable net net35286 at 0.737 ns, under
+# the 0.75 ns limit and so not listed, and its diodes and route then took
+# eight of its pins to 0.753 ns with no repair after them.
+proc slew_check_pins {slew_share} {
     global func_sdc
     set sdc [open $func_sdc]
     set text [read $sdc]
@@ -586,11 +591,17 @@ proc slew_check_pins {} {
     if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> design_limit]} {
         error "no design slew limit (set_max_transition) in $func_sdc"
     }
+    set share_limit [format %.4f [expr {$slew_share * $design_limit}]]
+    set_max_transition $share_limit [current_design]
     set text ""
-    tee -quiet -variable text {report_check_types -max_slew -violators}
+    tee -quiet -variable text {report_check_types -max_slew -violators -digits 4}
+    set_max_transition $design_limit [current_design]
     set pins {}
     foreach line [split $text "\n"] {
         if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit]} {
+            if {abs($limit - $share_limit) < 1e-4} {
+                set limit $design_limit
+            }
             dict set pins $name $limit
         }
     }
@@ -626,7 +637,7 @@ proc upsize_slew_drivers {slew_share} {
     set resized {}
     set left {}
     set over {}
-    dict for {name limit} [slew_check_pins] {
+    dict for {name limit} [slew_check_pins $slew_share] {
         set pin [lindex [get_pins -quiet [string map {[ \\[ ] \\]} $name]] 0]
         if {$pin eq ""} {
             set pin [lindex [get_pins -quiet $name] 0]
