@@ -332,7 +332,10 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   scan-enable net to g_lane[3]'s capture gate copies at 0.753 ns (limit
   0.75 ns). The antenna-only round's slew mending takes only pins already
   over the limit (and SRAM inputs); these stood at 0.737 ns before its
-  diode and route (runs/r23_slow_cells.rst section 5). r23 O, the last
+  diode and route (runs/r23_slow_cells.rst section 5). Since 560e040 the
+  slew mending of every round takes each pin
+  above 0.9 of its limit; on run r24 A0's placement that lists 16 standard
+  cell pins besides the SRAM inputs. No ECO has run with it yet. r23 O, the last
   full sign-off (39d7967): SIGNOFF OPEN, only the slack open at -0.215 ns.
 - Main's head has not run from a clean checkout (about 6.5 hours here, more
   than a session). Run r23 clean built 4dcac71 from an empty folder to
