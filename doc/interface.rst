@@ -355,9 +355,9 @@ are already in the FIFO are still delivered.
 
 Each reset is asserted asynchronously and released synchronously within its
 own domain, and must be held low for at least 200 ns (longer with a slow
-clock, section 2). Scan mode bypasses the
-release synchronisers, and both resets are held high in scan shift. The
-effect of each reset is given in the table below.
+clock, section 2). Scan mode bypasses the release synchronisers, and both
+resets are held high in scan shift. The effect of each reset is given in the
+table below.
 
 ===============  ==============================================================
 Reset            Effect
@@ -369,10 +369,11 @@ core_rst_n       All core_clk state returns to reset, the configuration
                  offered on the object port stays offered until it is taken.
                  Words already in the FIFO can still appear for up to three
                  obj_clk cycles after the assertion, and then no word
-                 appears until a new list arrives. The
-                 first header written into the FIFO after the release has
-                 its restart bit set, and its cut bit set only if a list
-                 has been dropped since.
+                 appears until a new list arrives. The first header written
+                 into the FIFO after the release has its restart bit set
+                 (an object reset that empties it from the FIFO takes the
+                 bit with it), and its cut bit set only if a list has been
+                 dropped since.
 obj_rst_n        obj_valid falls and all obj_clk state returns to reset. The
                  object FIFO is emptied on both sides. A list being written
                  into the FIFO is dropped, and the next list's header has its
