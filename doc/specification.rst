@@ -243,13 +243,13 @@ the member list of every root and numbers the clusters in root order.
 The statistics of a cluster are merged on read. Both ports of the moment
 table read the eight words of each member label into eight accumulators, and
 no merged sum is written back, because a read-modify-write merge needs three
-accesses per word. The record is then formed in 30 engine steps. One
-multiplier (24 x 18 bits, four stages) forms N N and the products of the
+accesses per word. The record is then formed in 29 engine steps. One
+multiplier (24 x 18 bits, three stages) forms N N and the products of the
 central moments, N Sxx - Sx Sx, N Syy - Sy Sy and N Sxy - Sx Sy, which are
-kept as sign and magnitude. Four non-restoring dividers (10 quotient bits)
-divide 16 Sx, 16 Sy, 16 abs(Svx) and 16 abs(Svy) by N, and three (18
-quotient bits) divide 256 times the central moments by N N, each starting as
-its operands arrive. Every dividend carries half its divisor, which gives
+kept as sign and magnitude. Two non-restoring dividers (10 quotient bits)
+divide 16 Sx and 16 Sy by N and then 16 abs(Svx) and 16 abs(Svy), and three
+(18 quotient bits) divide 256 times the central moments by N N, each
+starting as its operands arrive. Every dividend carries half its divisor, which gives
 the rounding of the dogf Interface Specification, section 5.2, and the signs
 are put back afterwards, so mirror-image clusters give mirror-image records.
 

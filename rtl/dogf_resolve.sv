@@ -431,10 +431,10 @@ module dogf_resolve
   end
 
   // Engine sequence
-  // Step 0 starts the four divisions by N and the first of seven multiplies.
-  // Each product arrives four steps after its issue, and each moment
-  // division starts one step after its second product. The last quotient is
-  // complete after step 29.
+  // Step 0 starts the divisions of Sx and Sy by N and the first of seven
+  // multiplies, and step 11 those of the velocity sums. Each product arrives
+  // three steps after its issue, and each moment division starts one step
+  // after its second product. The last quotient is complete after step 28.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
@@ -449,7 +449,7 @@ module dogf_resolve
         end
         default: begin
           step <= step + 5'd1;
-          if (step == 5'd29) begin
+          if (step == 5'd28) begin
             engine_state <= ENGINE_IDLE;
           end
         end
@@ -457,8 +457,8 @@ module dogf_resolve
     end
   end
 
-  assign record_a_done = (engine_state == ENGINE_RUN) & (step == 5'd10);
-  assign record_b_done = (engine_state == ENGINE_RUN) & (step == 5'd29);
+  assign record_a_done = (engine_state == ENGINE_RUN) & (step == 5'd21);
+  assign record_b_done = (engine_state == ENGINE_RUN) & (step == 5'd28);
 
   // Multiplies: N N, then N Sxx and Sx Sx, N Syy and Sy Sy, N Sxy and Sx Sy
   assign multiply_issue = (engine_state == ENGINE_RUN) & (step < 5'd7);
@@ -555,23 +555,27 @@ module dogf_resolve
     central          <= difference_negative ? difference_back : difference_forward;
   end
 
-  // Divisions by N: cx, cy, |vxq|, |vyq|
-  // Each dividend carries half the divisor, so the quotient is rounded to
-  // nearest with halves away from zero.
-  logic [3:0][22:0] mean_dividend;
-  logic [3:0][9:0]  mean;
+  // Divisions by N
+  // Each of two dividers takes a centroid sum, then a velocity sum. Each
+  // dividend carries half the divisor, so the quotient is rounded to nearest
+  // with halves away from zero.
+  logic [1:0][22:0] mean_dividend;
+  logic [1:0][9:0]  mean;
+  logic [1:0][9:0]  centre;
   logic             mean_start;
+  logic             mean_second;
   logic             mean_run;
+  logic             centre_clk;
 
-  assign mean_start = (engine_state == ENGINE_RUN) & (step == 5'd0);
-  assign mean_run   = (engine_state == ENGINE_RUN) & (step >= 5'd1) & (step <= 5'd10);
+  assign mean_second = (engine_state == ENGINE_RUN) & (step == 5'd11);
+  assign mean_start  = ((engine_state == ENGINE_RUN) & (step == 5'd0)) | mean_second;
+  assign mean_run    = (engine_state == ENGINE_RUN) & (step != 5'd0) & (step != 5'd11) &
+                       (step <= 5'd21);
 
-  assign mean_dividend[0] = {1'b0, hold_sx, 4'd0} + {11'd0, hold_count[12:1]};
-  assign mean_dividend[1] = {1'b0, hold_sy, 4'd0} + {11'd0, hold_count[12:1]};
-  assign mean_dividend[2] = {1'b0, hold_vx, 4'd0} + {11'd0, hold_count[12:1]};
-  assign mean_dividend[3] = {1'b0, hold_vy, 4'd0} + {11'd0, hold_count[12:1]};
+  assign mean_dividend[0] = {1'b0, mean_second ? hold_vx : hold_sx, 4'd0} + {11'd0, hold_count[12:1]};
+  assign mean_dividend[1] = {1'b0, mean_second ? hold_vy : hold_sy, 4'd0} + {11'd0, hold_count[12:1]};
 
-  for (genvar j = 0; j < 4; j++) begin : g_mean
+  for (genvar j = 0; j < 2; j++) begin : g_mean
     dogf_resolve_divide #(
       .QUOTIENT_W (10),
       .DIVISOR_W  (13)
@@ -586,6 +590,18 @@ module dogf_resolve
     );
   end
 
+  // Centroids, kept while the dividers take the velocity sums
+  dogf_clock_gate u_centre_gate (
+    .clk       (clk),
+    .enable    (mean_second),
+    .scan_en   (scan_en),
+    .gated_clk (centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    centre <= mean;
+  end
+
   // Divisions by N N: sxx, syy, |sxy|
   // The three start two steps apart as their central moments arrive, and
   // each runs 18 steps.
@@ -597,7 +613,7 @@ module dogf_resolve
   assign moment_dividend = {1'b0, central, 8'd0} + {19'd0, square[24:1]};
 
   for (genvar j = 0; j < 3; j++) begin : g_moment
-    localparam logic [4:0] FIRST = 5'(7 + 2 * j);
+    localparam logic [4:0] FIRST = 5'(6 + 2 * j);
     logic moment_start;
     logic moment_run;
 
@@ -621,7 +637,7 @@ module dogf_resolve
 
   dogf_clock_gate u_sign_gate (
     .clk       (clk),
-    .enable    ((engine_state == ENGINE_RUN) & (step == 5'd11)),
+    .enable    ((engine_state == ENGINE_RUN) & (step == 5'd10)),
     .scan_en   (scan_en),
     .gated_clk (sign_clk)
   );
@@ -639,12 +655,12 @@ module dogf_resolve
   logic [5:0]  prior_x_new;
   logic [5:0]  prior_y_new;
 
-  assign vxq = hold_vx_negative ? 12'(-{2'b00, mean[2]}) : {2'b00, mean[2]};
-  assign vyq = hold_vy_negative ? 12'(-{2'b00, mean[3]}) : {2'b00, mean[3]};
+  assign vxq = hold_vx_negative ? 12'(-{2'b00, mean[0]}) : {2'b00, mean[0]};
+  assign vyq = hold_vy_negative ? 12'(-{2'b00, mean[1]}) : {2'b00, mean[1]};
   assign sxy = sxy_negative ? 19'(-{1'b0, moment[2]}) : {1'b0, moment[2]};
 
-  assign prior_x_round = 7'(({1'b0, mean[2]} + 11'd8) >> 4);
-  assign prior_y_round = 7'(({1'b0, mean[3]} + 11'd8) >> 4);
+  assign prior_x_round = 7'(({1'b0, mean[0]} + 11'd8) >> 4);
+  assign prior_y_round = 7'(({1'b0, mean[1]} + 11'd8) >> 4);
   assign prior_x_new   = hold_vx_negative ? 6'(-prior_x_round) : 6'(prior_x_round);
   assign prior_y_new   = hold_vy_negative ? 6'(-prior_y_round) : 6'(prior_y_round);
 
@@ -734,7 +750,7 @@ module dogf_resolve
   // List words
   assign header = {1'b1, frame_number, clusters, labels_used, label_ovf, cluster_ovf,
                    2'b00, discarded, 23'd0};
-  assign word_a = {2'b00, record_cluster, record_count, mean[0], mean[1], vxq, vyq};
+  assign word_a = {2'b00, record_cluster, record_count, centre[0], centre[1], vxq, vyq};
   assign word_b = {2'b01, record_cluster, moment[0], moment[1], sxy, 2'b00};
 
   always_comb begin

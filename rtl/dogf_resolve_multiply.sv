@@ -1,5 +1,5 @@
 // =============================================================================
-// dogf_resolve_multiply.sv : four-stage 24 x 18 multiplier
+// dogf_resolve_multiply.sv : three-stage 24 x 18 multiplier
 // =============================================================================
 
 module dogf_resolve_multiply (
@@ -18,17 +18,15 @@ module dogf_resolve_multiply (
 
   logic        operand_valid;
   logic        partial_valid;
-  logic        pair_valid;
   logic [3:0]  operand_step;
   logic [3:0]  partial_step;
-  logic [3:0]  pair_step;
   logic [23:0] operand_a;
   logic [17:0] operand_b;
-  logic [5:0][26:0] partial;
-  logic [2:0][29:0] pair;
+  logic [29:0] partial_low;
+  logic [29:0] partial_mid;
+  logic [29:0] partial_high;
   logic        operand_clk;
   logic        partial_clk;
-  logic        pair_clk;
   logic        product_clk;
 
   // Valid pipeline
@@ -36,17 +34,15 @@ module dogf_resolve_multiply (
     if (!rst_n) begin
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
-      pair_valid    <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
       operand_valid <= in_valid;
       partial_valid <= operand_valid;
-      pair_valid    <= partial_valid;
-      out_valid     <= pair_valid;
+      out_valid     <= partial_valid;
     end
   end
 
-  assign busy = operand_valid | partial_valid | pair_valid | out_valid;
+  assign busy = operand_valid | partial_valid | out_valid;
 
   // Operands
   dogf_clock_gate u_operand_gate (
@@ -62,7 +58,7 @@ module dogf_resolve_multiply (
     operand_step <= in_step;
   end
 
-  // Partial products of three multiplier bits each
+  // Partial products of six multiplier bits each
   dogf_clock_gate u_partial_gate (
     .clk       (clk),
     .enable    (operand_valid),
@@ -71,38 +67,23 @@ module dogf_resolve_multiply (
   );
 
   always_ff @(posedge partial_clk) begin
-    for (int j = 0; j < 6; j++) begin
-      partial[j] <= 27'(operand_a * operand_b[3*j +: 3]);
-    end
+    partial_low  <= 30'(operand_a * operand_b[5:0]);
+    partial_mid  <= 30'(operand_a * operand_b[11:6]);
+    partial_high <= 30'(operand_a * operand_b[17:12]);
     partial_step <= operand_step;
-  end
-
-  // Pairs
-  dogf_clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (partial_valid),
-    .scan_en   (scan_en),
-    .gated_clk (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
-    for (int j = 0; j < 3; j++) begin
-      pair[j] <= 30'(partial[2*j]) + {partial[2*j+1], 3'd0};
-    end
-    pair_step <= partial_step;
   end
 
   // Sum
   dogf_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (pair_valid),
+    .enable    (partial_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product  <= 42'(pair[0]) + {6'd0, pair[1], 6'd0} + {pair[2], 12'd0};
-    out_step <= pair_step;
+    product  <= 42'(partial_low) + {6'd0, partial_mid, 6'd0} + {partial_high, 12'd0};
+    out_step <= partial_step;
   end
 
 endmodule
