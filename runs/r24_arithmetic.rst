@@ -16,13 +16,13 @@ Run        Commit     Threads  What ran
 =========  =========  =======  ================================================
 bench old  307b149    1 each   the new arithmetic cases and checks (section 3)
                                on the RTL before the change, Verilator
-bench      6663049    3        ``signoff run --only
+bench      3155e85    3        ``signoff run --only
                                lock,design,bench,coverage,mutants``
 A0         2959d30    12       an empty build folder, ``make release-views``;
                                stopped after the placement (section 4)
-A          16617a6    12       an empty build folder, ``make
-                               release-views``; in its placement stages at
-                               landing (section 5)
+A1         16617a6    12       the same, stopped in the global route
+                               (section 4)
+A          3155e85    12       the same, running at landing (section 5)
 =========  =========  =======  ================================================
 
 2. Faults and Fix
@@ -55,8 +55,8 @@ are rnd(16 Sx / N) and so on for the means and rnd(256 (N Sxx - Sx Sx) /
 In the lanes a positive level takes a bias of 2^(c + 2) - 1 before its
 shift, the belief a bias of 3, and the blend a bias of 4 or 3 by its sign.
 The resolution unit forms N N and the six products of the central moments in
-its multiplier and divides with seven dividers that each start as their
-operands arrive: four by N (10 quotient bits) for cx, cy, abs(vxq) and
+its multiplier and divides with five dividers that start as their operands
+arrive: two by N (10 quotient bits) for cx and cy and then abs(vxq) and
 abs(vyq), three by N N (18 bits) for sxx, syy and abs(sxy). Each dividend
 carries half its divisor, which gives the rounding, and the signs are put
 back afterwards (dogf Block Specification, section 4.5). The reference model
@@ -94,32 +94,32 @@ limit raised, the bench's own checks printed::
 
 The model tests gained the same three properties (every position of each
 shape on the grid, the blend over all inputs, decay codes 0 to 3); all of
-them fail on the old model. On 16617a6 the 13 bench runs pass, and the
-sign-off groups at 6663049 give::
+them fail on the old model. On 16617a6 the 13 bench runs passed, and the
+sign-off groups at 3155e85 (the RTL of run A) give::
 
    PASS  bench        16 of 16 items passed, 96 s
    PASS  coverage     3 of 3 items passed, 96 s
    PASS  mutants      2 of 2 items passed, 255 s
-   figures: bench_best_frame_cycles=512 bench_object_latency_cycles=1357
+   figures: bench_best_frame_cycles=512 bench_object_latency_cycles=1323
 
 ===================================  ==========  ==========  ==============
 Figure                               Before      After       Bound
 ===================================  ==========  ==========  ==============
 Best frame (cycles)                  512         512         4,096 / lanes
-Object latency, workload (cycles)    976         1,357       2,400
-Object latency, most of any run      (not kept)  1,585       2,400
+Object latency, workload (cycles)    976         1,323       2,400
+Object latency, most of any run      (not kept)  1,552       2,400
 Lines, branches (%)                  99.6, 99.3  99.6, 99.3  90
 Mutants, control mutants (%)         93.3, 100   93.3, 100   85, 70
-Cells after synthesis                34,148      38,702      about 36,000
+Cells after synthesis                34,148      37,793      about 36,000
 ===================================  ==========  ==========  ==============
 
-The latency rose because a cluster now takes 30 engine steps where the
+The latency rose because a cluster now takes 29 engine steps where the
 reciprocal and ten multiplies took about 20. The most of any run is the
 review_b run's NOTE line (its overflow case has 32 clusters). The two
 surviving mutants are the same as before (README, Open).
 
-4. First Placement
-==================
+4. Placement and Area
+=====================
 
 Run A0 synthesised 2959d30 to 38,002 cells and placed it. The placed
 design (ideal clocks, ss, placement parasitics) showed the labeler's known
@@ -129,25 +129,49 @@ paths at -2.955 ns and 48 new failing endpoints in the resolution unit::
    u_resolve.u_multiply.partial_mid[28]/D (VIOLATED) -1.004
    u_resolve.g_moment[2].u_divide.remainder[11]/D (VIOLATED) -0.189
 
-The multiplier's partial products were 24 x 6 bits in one stage, and the
-restoring dividers compared, subtracted and then selected through a
-high-fanout select (two buf_12 after the 26-bit compare). 16617a6 makes
-the dividers non-restoring, so a step adds or subtracts the divisor by the
-remainder's sign, one adder with no select after it, and gives the
-multiplier a fourth stage: six 24 x 3 partial products, summed in pairs and
-then as before. The bench results and record fields did not change. Run A0
-was stopped and A started from an empty build folder.
+16617a6 made the dividers non-restoring (a step adds or subtracts the
+divisor by the remainder's sign, one adder with no select after it) and gave
+the multiplier a fourth stage of six 24 x 3 partial products summed in
+pairs. Run A1 built it from an empty folder. Its floorplan check failed::
+
+   FAIL  outline.utilization    starting utilization 0.4552
+
+The outline is held by the locked die area (7,121,000 um2, 45% starting
+utilization at the RTL freeze), and the new engine had added about 33,000
+um2 of cells (38,702 cells; 404,800 um2 before the change, 437,730 um2 in
+A1). At A1's placement the moment dividers read -2.116 ns, a ripple of
+maj3 cells that synthesis built for the add or subtract, and after the
+clock stage's repair the resolution unit's endpoints read::
+
+   u_resolve.u_multiply.partial*   167 pins  worst slack 0.154
+   u_resolve.g_moment*             132 pins  worst slack 0.082
+   u_resolve.g_mean*                96 pins  worst slack 1.602
+   u_labeler.pair_label*           192 pins  worst slack -0.400
+
+So the repair removes misses of this size, and the extra multiplier stage
+(252 flops) was not needed for timing. 3155e85 takes the multiplier back to
+three stages of 24 x 6 partial products and uses two dividers by N, which
+take the centroid sums at step 0 and the velocity sums at step 11 while the
+centroids are held. A cluster takes 29 engine steps.
+
+================================  ========  ========  ========
+Figure                            A0        A1        A
+================================  ========  ========  ========
+Cells after synthesis             38,002    38,702    37,793
+Cell area at floorplan (um2)      (n/a)     437,730   429,977
+Starting utilization (check)      0.4544    0.4552    0.4541
+Floorplan check                   passes    fails     passes
+================================  ========  ========  ========
 
 5. Layout of the New RTL
 ========================
 
-Run A (16617a6, 12 threads) synthesised 38,702 cells, and its floorplan's
-starting utilization is 0.4547 on the same outline (A0: 0.4544; the
-floorplan check allows 0.45 +- 0.005, and passed on A0's placement). Its placement stages were running
-when this work was landed, so no route, ECO, hand-off view or sign-off of
-the new RTL exists. The build folder is kept outside the repository, and
-``make release-views`` followed by ``make signoff SIGNOFF_ARGS=--record``
-in a checkout of 16617a6 or later resumes from the last finished stage.
+Run A (3155e85, 12 threads) started from an empty build folder. Its stages
+were running when this work was landed (the README gives the stage
+reached), so no ECO, hand-off view or sign-off of the new RTL exists. The
+build folder is kept outside the repository, and ``make release-views``
+followed by ``make signoff SIGNOFF_ARGS=--record`` in a checkout of 3155e85
+or later resumes from the last finished stage.
 
 6. Open
 =======
@@ -155,8 +179,9 @@ in a checkout of 16617a6 or later resumes from the last finished stage.
 - The layout and sign-off of the new RTL (run A). Until then, views/,
   runs/signoff.csv and the layout figures in the README are of 307b149's
   RTL.
-- The cell count after synthesis, 38,702, lies 7.5% above the planned
-  36,000.
+- The cell count after synthesis, 37,793, lies 5% above the planned
+  36,000, and the starting utilization, 0.4541, 0.0009 below the floorplan
+  check's bound.
 - The mirror case settles at 9 and -9 for a measured 10, since
   rnd((30 + 45) / 8) = 9; one LSB short, as the 6-bit state allows.
 - The -3 cell of decay_zero never shows at the port (negative values

@@ -12,17 +12,17 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Main's RTL is newer than every layout below.** From 2959d30 and 16617a6
-on, the cell update and the records follow the arithmetic of the dogf
+**Main's RTL is newer than every layout below.** From 2959d30 (engine as
+of 3155e85) on, the cell update and the records follow the arithmetic of the dogf
 Interface Specification, sections 5.2, 5.4 and 6.3: every decay step moves
 a nonzero log-odds or belief at least one toward zero, the velocity blend,
 the means and the priors are rounded to nearest with halves away from zero,
 and the moments are taken about the exact mean, so they no longer depend on
 where a cluster lies (runs/r24_arithmetic.rst). The RTL passes every bench
 run, with coverage and mutants above their bars (`signoff run --only
-lock,design,bench,coverage,mutants` at 6663049), and synthesises to 38,702
-cells. Its layout, run r24 A from an empty build folder at 16617a6, was in
-its placement stages when this was landed and has not been routed or
+lock,design,bench,coverage,mutants` at 3155e85), and synthesises to 37,793
+cells. Its layout, run r24 A from an empty build folder at 3155e85, was in
+global placement when this was committed and has not been routed or
 signed off. **Every layout, timing and sign-off figure below,
 runs/signoff.csv and the timing models in views/ come from the RTL of
 307b149 and before** (runs r22 M to r23 Q), so they are not true of main's
@@ -190,12 +190,12 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 36,000 | 38,702 after synthesis (r24 A, the resolution unit's multiplier and seven dividers); 34,148 before the arithmetic changed | r24 A, 16617a6; release, 8a1704a |
+| Cells | about 36,000 | 37,793 after synthesis (r24 A, with the resolution unit's five dividers); 34,148 before the arithmetic changed | r24 A, 3155e85; release, 8a1704a |
 | Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
 | Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
-| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 6663049 (r15 H the same) |
-| Object list latency | <= 2,400 core_clk cycles | 1,357 (workload figure); 1,585 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 6663049; r15 H |
+| Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 3155e85 (r15 H the same) |
+| Object list latency | <= 2,400 core_clk cycles | 1,323 (workload figure); 1,552 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 3155e85; r15 H |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
 | Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
@@ -212,8 +212,8 @@ every figure through an SRAM is an estimate.
 | DRC | clean | clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
 | LVS | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Antennas | none | none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 6663049 (release the same) |
-| Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 6663049 |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 3155e85 (release the same) |
+| Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 3155e85 |
 
 The run records are runs/r23_slow_cells.rst, runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
@@ -226,8 +226,8 @@ runs/r08_gate_copies.rst.
 Closed:
 
 - The full RTL at eight lanes passes all twelve bench runs on the RTL, with
-  coverage and mutants above their bars (at 6663049). The RTL was frozen at
-  747b70c (runs/freeze.rst) and changed again at 2959d30 and 16617a6 for the
+  coverage and mutants above their bars (at 3155e85). The RTL was frozen at
+  747b70c (runs/freeze.rst) and changed again from 2959d30 to 3155e85 for the
   arithmetic of the cell update and the records (runs/r24_arithmetic.rst);
   the synthesised and final netlists of the new RTL have not been
   simulated, since its layout has not been finished.
@@ -318,12 +318,11 @@ pass).
 
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- The layout of main's RTL (run r24 A, 16617a6, 12 threads, from an empty
-  build folder) is not finished: no route, ECO, hand-off views or sign-off
-  of it exist, and its figures will replace those below, which belong to
-  the RTL of 307b149. At its first placement (2959d30) the resolution
-  unit's multiplier and moment dividers missed setup by up to 1.36 ns and
-  0.19 ns with ideal clocks; 16617a6 restructured both
+- The layout of main's RTL (run r24 A, 3155e85, 12 threads, from an empty
+  build folder) is not finished: no ECO, hand-off views or sign-off of it
+  exist, and its figures will replace those below, which belong to the RTL
+  of 307b149. Its cell count is 5% over the planned 36,000, and its
+  starting utilization, 0.4541, lies 0.0009 inside the floorplan check
   (runs/r24_arithmetic.rst section 4).
 
 - Setup meets in r23 Q (+0.003 ns) with main's ECO on r22 M's route, but
