@@ -75,3 +75,4 @@ r23_P,worktree,final,-0.031,-0.037,0.080,,0,,O's start with every slow cell form
 r23_Q,e962b7b,final,0.003,0,0.080,,0,,P's build folder after round 4's route with e962b7b's ECO (no setup repair once routed setup meets) from round 4's repair on; setup +0.003 from the ECO's round 6 extraction; signoff run --only of ten groups: setup meets (slack fails only on the stale pending row) and electrical fails (8 slew pins at 0.753 ns on a scan-enable net); scan reset and clock report pass; manufacturing fails (660.32 um); views/
 r23_clean,4dcac71,route,,,,,,,fresh clone with an empty build folder; make signoff from synthesis; global route -0.614 after repair against -0.659 in the build folder of M to Q (synthesis to global placement identical); stopped in the route stage
 r24_A0,2959d30,place,-2.955,-535.392,0.055,,,,new arithmetic; empty build folder at 12 threads; 38002 cells; labeler -2.955 and 48 resolution endpoints failing (multiplier partial products -1.360; moment dividers -0.189); stopped after placement
+r24_A1,16617a6,clock,-0.400,-12.380,0.047,,,,non-restoring dividers and a four-stage multiplier; 38702 cells; floorplan check fails (starting utilization 0.4552); place -3.388; after the clock stage the resolution unit meets (moment dividers +0.082; partial products +0.154); stopped in the global route
