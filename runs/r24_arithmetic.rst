@@ -166,9 +166,32 @@ Floorplan check                   passes    fails     passes
 5. Layout of the New RTL
 ========================
 
-Run A (3155e85, 12 threads) started from an empty build folder. Its stages
-were running when this work was landed (the README gives the stage
-reached), so no ECO, hand-off view or sign-off of the new RTL exists. The
+Run A (3155e85, 12 threads) started from an empty build folder. Its
+stages so far are given in the table below (ss, propagated clocks after the
+clock stage; placement parasitics up to the clock stage, global route
+parasitics after it).
+
+============================  =========  ==========  ==========  =========
+Stage                         Time (s)   WNS (ns)    TNS (ns)    Hold (ns)
+============================  =========  ==========  ==========  =========
+global_place                  1,670      -3.059      -616.0      0.000
+place                         417        -2.515      -628.0      0.055
+clock                         668        -0.288      -4.482      0.050
+global_route, before repair   690        -1.628      -110.0      -0.055
+global_route, repaired                   -0.646      -59.23      0.032
+============================  =========  ==========  ==========  =========
+
+At the global route the lanes' new decay sum (level_sum_s3) led before the
+repair (-1.628 ns in g_lane[3]); after it the labeler's pair_label paths
+lead again (-0.646 ns), as in every run before (r23 clean: -0.614 ns). The
+global route has no overflow. The floorplan check, the scan shift check on
+the stitched netlist (7,819 flops in chains of 977 and 978), the reset
+check, the pin order and ``signoff run --early`` pass on A's databases.
+The placement is in runs/r24_A_place.png.
+
+The route stages and the ECO were running when this work was landed (the
+README gives the stage reached), so no ECO, hand-off view or sign-off of
+the new RTL exists. The
 build folder is kept outside the repository, and ``make release-views``
 followed by ``make signoff SIGNOFF_ARGS=--record`` in a checkout of 3155e85
 or later resumes from the last finished stage.
