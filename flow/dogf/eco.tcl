@@ -483,11 +483,25 @@ proc buffer_antenna_pins {report_file} {
             flow_error "antenna report names $net_name $pin_name, not in the database"
         }
         set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
-            flow_error "antenna report names $pin_name on $net_name, not a pin of that net"
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            flow_error "antenna report names $pin_name on $net_name, not a connected pin"
         }
-        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]
-            || [$net getSigType] eq "CLOCK" || [clock_port_property $iterm is_clock]} {
+        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+            continue
+        }
+        # The slew mending runs first and may have moved the pin onto a new
+        # net behind a buffer (in run r24 A's round 1 it moved a reported
+        # pin, eco_slewbuf_0_32/A, off net35932). That net is routed anew, so
+        # the pin is left to the next round's check.
+        set current [[$iterm getNet] getName]
+        if {$current ne [$net getName]} {
+            if {![string match "eco_slewnet_${eco_round}_*" $current]} {
+                flow_error "antenna report names $pin_name on $net_name, not a pin of that net"
+            }
+            lappend lines "$pin_name moved to $current by the slew mending"
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [clock_port_property $iterm is_clock]} {
             continue
         }
         set diodes 0
