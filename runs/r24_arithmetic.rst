@@ -189,9 +189,25 @@ the stitched netlist (7,819 flops in chains of 977 and 978), the reset
 check, the pin order and ``signoff run --early`` pass on A's databases.
 The placement is in runs/r24_A_place.png.
 
-The route stages and the ECO were running when this work was landed (the
-README gives the stage reached), so no ECO, hand-off view or sign-off of
-the new RTL exists. The
+route_clock took 1,082 s and the route 1,157 s (12 threads), leaving 47
+markers and 141 antenna nets to the ECO, with no overflow.
+
+The ECO of 560e040 (slew mending of every pin above 0.9 of its limit)
+sized up 173 drivers in round 0, and round 1's repair session stopped::
+
+   ECO round 1 antenna_nets 165 slew_pins 46 capacitance_pins 0 setup_wns_ns -0.635 hold_wns_ns 0.078
+   ECO routed slew and capacitance buffers: 5 ... {net35932 (1 loads)} ...
+   FLOW ERROR: antenna report names eco_slewbuf_0_32/A on net35932, not a pin of that net
+
+The slew mending had buffered net35932 before the antenna buffering read
+the round's report. Since only SRAM input pins take antenna buffers,
+4afd670 passes over other pins before comparing their net, and leaves an
+SRAM pin that the slew mending moved onto one of the round's new nets. The
+ECO then ran again from the route (the stage's content stamp changed).
+
+The ECO was running when this work was landed (the README gives the stage
+reached), so no final database, hand-off view or sign-off of the new RTL
+exists. The
 build folder is kept outside the repository, and ``make release-views``
 followed by ``make signoff SIGNOFF_ARGS=--record`` in a checkout of 3155e85
 or later resumes from the last finished stage.
