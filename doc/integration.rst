@@ -20,14 +20,14 @@ given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification.
 
 The block is not signed off, and the misses that matter to the chip are
-listed in section 11. The abstract in ``views/`` is that of run r22 M and
-the timing models are those of run r23 Q. Both were built from layouts of
-the RTL before the resolution unit's records and the lanes' decay and blend
-were rounded as the dogf Interface Specification, sections 5.2 and 6.3, now
-gives, and no layout of the present RTL has been finished. The ports, pins
-and outline are the same in both, and the timing models will be replaced
-with those of the new layout. The figures in the tables below name the run
-they come from.
+listed in section 11. The abstract and the timing models in ``views/`` come
+from run r24 A, the layout of the present RTL, whose setup at the slow
+corner misses by 0.230 ns inside the block and whose meas_ready output
+misses its budget by 0.148 ns (run record r24, section 6). The abstract is
+identical to the one before. The figures in the tables below name the run
+they come from, and those of earlier runs were made on the RTL before the
+arithmetic of the dogf Interface Specification, sections 5.2 and 6.3, was
+changed; the ports, pins and outline are the same.
 
 2. Ports
 ========
@@ -251,21 +251,20 @@ Target                     Output
 11. Open Items
 ==============
 
-The block is not signed off. The release run at 8a1704a ended with SIGNOFF
-OPEN, and the misses that matter to the chip are given in the table below,
-with their figures in that run.
+The block is not signed off. The misses that matter to the chip are given
+in the table below, for run r24 A (the present RTL, views/) and for the
+release run at 8a1704a, which ended with SIGNOFF OPEN.
 
-=========================  ================================================================
-Item                       State in release 1.0
-=========================  ================================================================
-Setup                      -0.194 ns at ss_100C_1v60 on 29 core endpoints
-meas_ready                 -0.263 ns against its 8.2 ns outside budget
-Hold                       met at every corner (+0.030 ns at ff_n40C_1v95)
-core_clk tree              3.084 ns insertion (target 3.0 ns), 0.497 ns skew
-Router markers             1,140 in the sign-off's routing check
-DRC                        397 deck violations
-LVS                        120 shorts, some to vccd1 or vssd1
-Antenna                    114 nets
-Slew                       476 pins over the limit at ss_100C_1v60
-Capacitance                11 pins over the limit at ss_100C_1v60
-=========================  ================================================================
+=====================  ===========================================  ======================================
+Item                   Run r24 A                                    Release 1.0
+=====================  ===========================================  ======================================
+Setup                  -0.230 ns at ss_100C_1v60 on 45 endpoints    -0.194 ns on 29 core endpoints
+meas_ready             -0.148 ns against its 8.2 ns outside budget  -0.263 ns
+Hold                   met at every corner (+0.080 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
+core_clk tree          3.094 ns insertion (target 3.0), 0.435 skew  3.084 ns insertion, 0.497 ns skew
+Router markers         none (routing check)                         1,140
+DRC                    not run to its end                           397 deck violations
+LVS                    clean                                        120 shorts, some to vccd1 or vssd1
+Antenna                1 net (met1 ratio 820.94 against 400)        114 nets
+Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit
+=====================  ===========================================  ======================================

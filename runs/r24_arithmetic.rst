@@ -22,7 +22,10 @@ A0         2959d30    12       an empty build folder, ``make release-views``;
                                stopped after the placement (section 4)
 A1         16617a6    12       the same, stopped in the global route
                                (section 4)
-A          3155e85    12       the same, running at landing (section 5)
+A          3155e85    12       the same to the hand-off views, with the ECO
+                               of 4afd670 (section 5); ``signoff run
+                               --only`` in two parts and the project's
+                               checks (section 6)
 =========  =========  =======  ================================================
 
 2. Faults and Fix
@@ -167,7 +170,7 @@ Floorplan check                   passes    fails     passes
 ========================
 
 Run A (3155e85, 12 threads) started from an empty build folder. Its
-stages so far are given in the table below (ss, propagated clocks after the
+stages to the global route are given in the table below (ss, propagated clocks after the
 clock stage; placement parasitics up to the clock stage, global route
 parasitics after it).
 
@@ -205,19 +208,98 @@ the round's report. Since only SRAM input pins take antenna buffers,
 SRAM pin that the slew mending moved onto one of the round's new nets. The
 ECO then ran again from the route (the stage's content stamp changed).
 
-The ECO was running when this work was landed (the README gives the stage
-reached), so no final database, hand-off view or sign-off of the new RTL
-exists. The
-build folder is kept outside the repository, and ``make release-views``
-followed by ``make signoff SIGNOFF_ARGS=--record`` in a checkout of 3155e85
-or later resumes from the last finished stage.
+The second ECO took 2,730 s. Its rounds, from each round's own
+extraction::
 
-6. Open
+   ECO round 1 antenna_nets 165 slew_pins 46 capacitance_pins 0 setup_wns_ns -0.635 hold_wns_ns 0.078
+   ECO round 2 antenna_nets 17 slew_pins 4 capacitance_pins 0 setup_wns_ns -0.530 hold_wns_ns 0.079
+   ECO round 3 antenna_nets 6 slew_pins 0 capacitance_pins 0 setup_wns_ns -0.336 hold_wns_ns 0.080
+   ECO round 4 antenna_nets 3 slew_pins 0 capacitance_pins 0 setup_wns_ns -0.293 hold_wns_ns 0.080
+   ECO round 5 antenna_nets 4 slew_pins 0 capacitance_pins 0 setup_wns_ns -0.230 hold_wns_ns 0.080
+   ECO round 6 antenna_nets 1 slew_pins 0 capacitance_pins 0 setup_wns_ns -0.230 hold_wns_ns 0.080
+
+It rebuilt 35, 8, 6 and 5 slow cells in rounds 1 to 4 (or3, or4, xor3,
+xnor3, maj3 and a222oi). The final stage (77 s), GDS (13 s) and the
+hand-off views followed (``make release-views``). The LEF is identical to
+the committed one; the three Liberty models are new and are now in views/.
+The routed layout is in runs/r24_A_final.png.
+
+6. Sign-off of Run A
+====================
+
+The sign-off ran on A's build folder as ``signoff run --only`` of every
+group except lock, bench, coverage and mutants (run at 3155e85 on the RTL,
+section 3) and drc, which ran as a run of its own at the same time. The
+worktree lies outside the project's parent folder, so lock was not
+applicable there (it passes in the main checkout), and goals reported an
+error because the bench's figures were not part of that run::
+
+   PASS  rebuilt, design, size, structure, crossings, equiv, grid, parasitics,
+         electrical, placement, corners, macros, clocks, constrained,
+         exceptions, sdc, power, routing, gatesim, ir, lvs
+   FAIL  antenna      0 of 1 items passed
+         net31562 on met1 at u_resolve.u_relabel.g_lane[3].capture[26]$_DFF_P_/D (ratio 820.94, at most 400.00)
+   FAIL  slack        40 of 42 items passed
+         setup/func/ss_100C_1v60: -0.23013 ns, g_lane[0].u_lane.dyn$_DFF_P_/Q to u_labeler.pair_label[1][40]$_DFFE_PP_/D; 45 of 19164 endpoints miss
+         output_setup/func/ss_100C_1v60: -0.14788 ns, u_ingest.meas_ready$_DFF_PN0_/Q to meas_ready
+   FAIL  rtl          4 of 6 items passed
+         164 of 7900 registers' next states differ from the RTL: u_labeler.pair_label[1][0] ...
+         519 of 588 macro inputs differ from the RTL: u_moment_table.u_macro/addr0[0] ...
+   SIGNOFF FAIL dogf (not signed off): 21 passed; failed: rtl, antenna, slack, goals
+
+The drc run had not ended when this work was landed, so run A has no DRC
+result.
+
+The rtl group's points file lists 6 registers that differ
+(u_labeler.pair_label[1][0] to [5]), 93 undecided (lane state_delay and
+ingest registers among them) and 158 unmatched, with u_frame_ctrl's phase
+register recoded by synthesis (two RTL bits without a partner, clear_active,
+resolve_active and phase[3], phase[4] in the netlist). The same
+frame_ctrl and pair_label register names come out of synthesising 307b149's
+RTL, whose run O passed the group, so the cause is not these names alone;
+it was not read further. The gate simulation of the same netlist and the
+equivalence group pass.
+
+The project's own checks on A's final database::
+
+   FAIL  core_clk.insertion   3.094 ns at u_resolve.ring_odd\[8\]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS  core_clk.skew        0.435 ns
+   PASS  obj_clk.insertion    1.473 ns
+   PASS  obj_clk.skew         0.091 ns
+   FAIL  clock.trunk          254 shapes outside met3-met4 (1094.55 um of wire)
+   PASS  padding.cells        9532 padded cells, 0 with a neighbour within one site
+   FAIL  reserved.tracks      327 signal wire shapes in 629 reserved tracks
+   LIBERTY CHECK PASS (slow, typical, fast)
+   LEF CHECK PASS
+   SCAN CHECK PASS chains 8 flops 7819 lengths 978 978 978 977 977 977 977 977 shifts 1992
+   RESET CHECK PASS (693 core cycles checked)
+
+==========================  ==================  ==================
+Figure                      r23 O (old RTL)     r24 A (new RTL)
+==========================  ==================  ==================
+Setup WNS, endpoints        -0.215 ns, 13       -0.230 ns, 45
+meas_ready budget           meets               -0.148 ns
+Hold WNS                    +0.080 ns           +0.080 ns
+Antenna nets                0                   1
+Electrical                  passes              passes
+core_clk insertion, skew    2.978, 0.465 ns     3.094, 0.435 ns
+Trunk below met3            629.57 um           1,094.55 um
+Reserved-track shapes       320                 327
+Power (tt)                  139.3 mW            142.6 mW
+==========================  ==================  ==================
+
+The build folder is kept outside the repository. Its stages carry the
+content stamps of 4afd670, so ``make signoff SIGNOFF_ARGS=--record`` in a
+checkout of main with that build folder runs the sign-off and the project's
+checks without building again.
+
+7. Open
 =======
 
-- The layout and sign-off of the new RTL (run A). Until then, views/,
-  runs/signoff.csv and the layout figures in the README are of 307b149's
-  RTL.
+- Run A is not signed off: setup, meas_ready's budget, one antenna net, the
+  rtl group, core_clk insertion and the manufacturability misses above,
+  each a row of signoff/pending. No ``make signoff SIGNOFF_ARGS=--record``
+  has run on it, so runs/signoff.csv is still r23 O's.
 - The cell count after synthesis, 37,793, lies 5% above the planned
   36,000, and the starting utilization, 0.4541, 0.0009 below the floorplan
   check's bound.

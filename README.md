@@ -12,22 +12,32 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Main's RTL is newer than every layout below.** From 2959d30 (engine as
-of 3155e85) on, the cell update and the records follow the arithmetic of the dogf
-Interface Specification, sections 5.2, 5.4 and 6.3: every decay step moves
-a nonzero log-odds or belief at least one toward zero, the velocity blend,
-the means and the priors are rounded to nearest with halves away from zero,
-and the moments are taken about the exact mean, so they no longer depend on
-where a cluster lies (runs/r24_arithmetic.rst). The RTL passes every bench
-run, with coverage and mutants above their bars (`signoff run --only
-lock,design,bench,coverage,mutants` at 3155e85), and synthesises to 37,793
-cells. Its layout, run r24 A from an empty build folder at 3155e85, was in
-global placement when this was committed and has not been routed or
-signed off. **Every layout, timing and sign-off figure below,
-runs/signoff.csv and the timing models in views/ come from the RTL of
-307b149 and before** (runs r22 M to r23 Q), so they are not true of main's
-RTL until run r24 A's sign-off replaces them. The ports, pins and abstract
-are unchanged by the arithmetic.
+**Run r24 A is the layout of main's RTL.** From 2959d30 (engine as of
+3155e85) on, the cell update and the records follow the arithmetic of the
+dogf Interface Specification, sections 5.2, 5.4 and 6.3: every decay step
+moves a nonzero log-odds or belief at least one toward zero, the velocity
+blend, the means and the priors are rounded to nearest with halves away from
+zero, and the moments are taken about the exact mean, so they no longer
+depend on where a cluster lies (runs/r24_arithmetic.rst). The RTL passes
+every bench run, with coverage and mutants above their bars (`signoff run
+--only lock,design,bench,coverage,mutants` at 3155e85), and synthesises to
+37,793 cells. Run r24 A built it from an empty build folder at 3155e85 with
+main's ECO (4afd670) through the final database, GDS and hand-off views
+(12 threads), and views/ now holds its LEF (unchanged) and Liberty. Its
+sign-off ran as `signoff run --only` of every group but lock, bench,
+coverage and mutants (which passed on the RTL) and drc, with drc in a run
+of its own: setup misses by 0.230 ns on 45 endpoints (lanes to the
+labeler's pair_label) and meas_ready's output budget by 0.148 ns, one
+antenna net is left (ratio 820.94 on met1 against 400), and the `rtl` group
+does not prove 164 registers equal to the RTL (cause not read; gatesim and
+equiv pass); electrical, routing, clocks, power, ir, corners, parasitics,
+rebuilt and the others pass. The project's clock report fails on core_clk
+insertion (3.094 ns against 3.0 ns) and the manufacturability check on the
+trunk wire below met3 (1,094.55 um) and the reserved tracks (327 shapes).
+LVS passes; the drc run had not ended when this was committed. runs/signoff.csv is still run r23 O's (the RTL of 307b149),
+since no `make signoff --record` of run A has run. **The block is not
+signed off.** The figures below that name no r24 run come from the RTL of
+307b149 and before.
 
 **Release 1.0** is commit 9560e58 (tag `release-1.0`), built by the
 clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
@@ -191,27 +201,27 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 37,793 after synthesis (r24 A, with the resolution unit's five dividers); 34,148 before the arithmetic changed | r24 A, 3155e85; release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r24 A (new RTL): -0.230 ns on 45 of 19,164 endpoints (lane dyn to labeler pair_label); meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | r24 A: meets, +0.080 ns at ff; meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | r24 A: meas_ready -0.148 ns, the other ports meet; all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 3155e85 (r15 H the same) |
 | Object list latency | <= 2,400 core_clk cycles | 1,323 (workload figure); 1,552 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 3155e85; r15 H |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Slew at ss | 0.75 ns | meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Static IR drop | 3% per rail, 4 mW per SRAM | passes (ir check) | r23 O, r22 M, r18 B |
-| Power | recorded | 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r23 O, 39d7967 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | r24 A: 3.094 ns (over), 0.435 ns routed (clock report); 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | r24 A: 1.473 ns, 0.091 ns; 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | r24 A: meets (clocks check, 121.9 ps); meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | r24 A: meets (electrical check); meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Static IR drop | 3% per rail, 4 mW per SRAM | r24 A: passes (1.06 mV); passes (ir check) | r24 A, 3155e85 (ECO 4afd670); r23 O, r22 M, r18 B |
+| Power | recorded | r24 A: 142.6 mW; 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967 |
 | Scan | eight balanced chains | 7,819 flops in chains of 977 and 978, shift passes on the stitched netlist (r24 A, 3155e85); 8 x 952 flops, shift passes on all 8 chains of the final netlist | r24 A, 3155e85; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Clock trunk below met3 | none | 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
-| Padding | one site beside every scan flop, full adder, mux4 | held on all 9,342 cells | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Antennas | none | none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock trunk below met3 | none | r24 A: 1,094.55 um in 254 shapes; 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
+| Padding | one site beside every scan flop, full adder, mux4 | r24 A: held on all 9,532; held on all 9,342 cells | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | r24 A: not known (its drc run had not ended at landing); clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 3155e85 (release the same) |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 3155e85 |
 
@@ -318,13 +328,16 @@ pass).
 
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- The layout of main's RTL (run r24 A, 3155e85, 12 threads, from an empty
-  build folder) is not finished: no ECO, hand-off views or sign-off of it
-  exist, and its figures will replace those below, which belong to the RTL
-  of 307b149. Its cell count is 5% over the planned 36,000, and its
-  starting utilization, 0.4541, lies 0.0009 inside the floorplan check
-  (runs/r24_arithmetic.rst section 4).
-
+- Run r24 A, the layout of main's RTL (3155e85 with the ECO of 4afd670),
+  is not signed off: setup -0.230 ns on 45 endpoints and meas_ready's
+  output budget -0.148 ns, one antenna net after the ECO's last route, the
+  `rtl` group's 164 registers not proved equal to the RTL, core_clk
+  insertion 3.094 ns in the clock report, and the manufacturability misses
+  (runs/r24_arithmetic.rst section 6). No `make signoff --record` of it has
+  run, so runs/signoff.csv is r23 O's. The ECO's slew mending now takes
+  every pin above 0.9 of its limit (560e040), and electrical passes in A.
+  Its cell count is 5% over the planned 36,000, and its starting
+  utilization, 0.4541, lies 0.0009 inside the floorplan check.
 - Setup meets in r23 Q (+0.003 ns) with main's ECO on r22 M's route, but
   only ten sign-off groups ran on Q (drc, lvs, power, ir, corners and the
   others did not), and the electrical check fails there: 8 pins of the
@@ -332,15 +345,15 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   0.75 ns). The antenna-only round's slew mending takes only pins already
   over the limit (and SRAM inputs); these stood at 0.737 ns before its
   diode and route (runs/r23_slow_cells.rst section 5). Since 560e040 the
-  slew mending of every round takes each pin
-  above 0.9 of its limit; on run r24 A0's placement that lists 16 standard
-  cell pins besides the SRAM inputs. No ECO has run with it yet. r23 O, the last
+  slew mending of every round takes each pin above 0.9 of its limit, and
+  run r24 A's electrical check passes with it. r23 O, the last
   full sign-off (39d7967): SIGNOFF OPEN, only the slack open at -0.215 ns.
-- Main's head has not run from a clean checkout (about 6.5 hours here, more
-  than a session). Run r23 clean built 4dcac71 from an empty folder to
-  the route stage and was stopped there; its global route differs from
-  the one that runs M to Q started from, so their ECO figures are not the
-  clean build's.
+- Run r24 A built main's RTL and flow (its stages' content stamps equal
+  4afd670's) from an empty build folder in a worktree, in about 3 hours at
+  12 threads to the hand-off views (ECO 2,730 s), but its sign-off ran as
+  `signoff run --only` in parts, not as `make signoff` from a clean
+  checkout, and the ECO's first attempt stopped at round 1 and was run
+  again after 4afd670 (runs/r24_arithmetic.rst section 5).
 - Clock trunk wire below met3: 621.92 um in r22 M (695.69 um in r21 K),
   nearly all on trunk nets that the ECO routes again, among them leaf nets
   that round 0's useful-skew buffers turn into trunk nets. Routing those
