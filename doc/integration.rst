@@ -263,7 +263,7 @@ meas_ready             -0.148 ns against its 8.2 ns outside budget  -0.263 ns
 Hold                   met at every corner (+0.080 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
 core_clk tree          3.094 ns insertion (target 3.0), 0.435 skew  3.084 ns insertion, 0.497 ns skew
 Router markers         none (routing check)                         1,140
-DRC                    not run to its end                           397 deck violations
+DRC                    clean                                        397 deck violations
 LVS                    clean                                        120 shorts, some to vccd1 or vssd1
 Antenna                1 net (met1 ratio 820.94 against 400)        114 nets
 Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit

@@ -247,8 +247,11 @@ error because the bench's figures were not part of that run::
          519 of 588 macro inputs differ from the RTL: u_moment_table.u_macro/addr0[0] ...
    SIGNOFF FAIL dogf (not signed off): 21 passed; failed: rtl, antenna, slack, goals
 
-The drc run had not ended when this work was landed, so run A has no DRC
-result.
+The drc run, on its own at the same time, passed::
+
+   PASS  drc          3 of 3 items passed, 1517 s
+         note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+         note: density was not checked
 
 The rtl group's points file lists 6 registers that differ
 (u_labeler.pair_label[1][0] to [5]), 93 undecided (lane state_delay and

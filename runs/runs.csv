@@ -76,4 +76,4 @@ r23_Q,e962b7b,final,0.003,0,0.080,,0,,P's build folder after round 4's route wit
 r23_clean,4dcac71,route,,,,,,,fresh clone with an empty build folder; make signoff from synthesis; global route -0.614 after repair against -0.659 in the build folder of M to Q (synthesis to global placement identical); stopped in the route stage
 r24_A0,2959d30,place,-2.955,-535.392,0.055,,,,new arithmetic; empty build folder at 12 threads; 38002 cells; labeler -2.955 and 48 resolution endpoints failing (multiplier partial products -1.360; moment dividers -0.189); stopped after placement
 r24_A1,16617a6,clock,-0.400,-12.380,0.047,,,,non-restoring dividers and a four-stage multiplier; 38702 cells; floorplan check fails (starting utilization 0.4552); place -3.388; after the clock stage the resolution unit meets (moment dividers +0.082; partial products +0.154); stopped in the global route
-r24_A,3155e85,final,-0.230,-5.192,0.080,0,,,new arithmetic; empty build folder at 12 threads (worktree); 37793 cells; route 47 markers and 141 antenna nets; ECO of 4afd670 (the first ECO attempt stopped in round 1 on an antenna report pin moved by the slew mending); signoff run --only of all groups but lock bench coverage mutants and drc: fails slack (-0.230 on 45; meas_ready -0.148) antenna (1 net) and rtl (164 registers not proved); electrical routing lvs clocks power ir pass; clock report fails (core_clk insertion 3.094); manufacturing fails (1094.55 um; 327); Liberty LEF scan reset pass; views/
+r24_A,3155e85,final,-0.230,-5.192,0.080,0,0,,new arithmetic; empty build folder at 12 threads (worktree); 37793 cells; route 47 markers and 141 antenna nets; ECO of 4afd670 (the first ECO attempt stopped in round 1 on an antenna report pin moved by the slew mending); signoff run --only of all groups but lock bench coverage mutants and drc (drc on its own: passes): fails slack (-0.230 on 45; meas_ready -0.148) antenna (1 net) and rtl (164 registers not proved); electrical routing lvs clocks power ir pass; clock report fails (core_clk insertion 3.094); manufacturing fails (1094.55 um; 327); Liberty LEF scan reset pass; views/

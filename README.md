@@ -34,7 +34,7 @@ equiv pass); electrical, routing, clocks, power, ir, corners, parasitics,
 rebuilt and the others pass. The project's clock report fails on core_clk
 insertion (3.094 ns against 3.0 ns) and the manufacturability check on the
 trunk wire below met3 (1,094.55 um) and the reserved tracks (327 shapes).
-LVS passes; the drc run had not ended when this was committed. runs/signoff.csv is still run r23 O's (the RTL of 307b149),
+LVS and DRC (a run of its own) pass. runs/signoff.csv is still run r23 O's (the RTL of 307b149),
 since no `make signoff --record` of run A has run. **The block is not
 signed off.** The figures below that name no r24 run come from the RTL of
 307b149 and before.
@@ -219,7 +219,7 @@ every figure through an SRAM is an estimate.
 | Padding | one site beside every scan flop, full adder, mux4 | r24 A: held on all 9,532; held on all 9,342 cells | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
 | Reserved met4 tracks | no block shape | r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
 | Routing | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | r24 A: not known (its drc run had not ended at landing); clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| DRC | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
 | LVS | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
 | Antennas | none | r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 3155e85 (release the same) |
