@@ -296,13 +296,20 @@ content stamps of 4afd670, so ``make signoff SIGNOFF_ARGS=--record`` in a
 checkout of main with that build folder runs the sign-off and the project's
 checks without building again.
 
+Finally the whole sign-off ran in the main checkout at 30cbdb5 on A's build
+folder, ``signoff run signoff/dogf.toml -j 14 --record`` (run A full), with
+the pending rows of section 6 in force::
+
+   SIGNOFF OPEN dogf (not signed off): 27 passed; open: rtl, antenna, slack; not applicable: frozen, levels, faults, record
+
+runs/signoff.csv holds its figures.
+
 7. Open
 =======
 
 - Run A is not signed off: setup, meas_ready's budget, one antenna net, the
   rtl group, core_clk insertion and the manufacturability misses above,
-  each a row of signoff/pending. No ``make signoff SIGNOFF_ARGS=--record``
-  has run on it, so runs/signoff.csv is still r23 O's.
+  each a row of signoff/pending (SIGNOFF OPEN in run A full).
 - The cell count after synthesis, 37,793, lies 5% above the planned
   36,000, and the starting utilization, 0.4541, 0.0009 below the floorplan
   check's bound.

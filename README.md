@@ -23,19 +23,19 @@ every bench run, with coverage and mutants above their bars (`signoff run
 --only lock,design,bench,coverage,mutants` at 3155e85), and synthesises to
 37,793 cells. Run r24 A built it from an empty build folder at 3155e85 with
 main's ECO (4afd670) through the final database, GDS and hand-off views
-(12 threads), and views/ now holds its LEF (unchanged) and Liberty. Its
-sign-off ran as `signoff run --only` of every group but lock, bench,
-coverage and mutants (which passed on the RTL) and drc, with drc in a run
-of its own: setup misses by 0.230 ns on 45 endpoints (lanes to the
-labeler's pair_label) and meas_ready's output budget by 0.148 ns, one
-antenna net is left (ratio 820.94 on met1 against 400), and the `rtl` group
-does not prove 164 registers equal to the RTL (cause not read; gatesim and
-equiv pass); electrical, routing, clocks, power, ir, corners, parasitics,
-rebuilt and the others pass. The project's clock report fails on core_clk
-insertion (3.094 ns against 3.0 ns) and the manufacturability check on the
-trunk wire below met3 (1,094.55 um) and the reserved tracks (327 shapes).
-LVS and DRC (a run of its own) pass. runs/signoff.csv is still run r23 O's (the RTL of 307b149),
-since no `make signoff --record` of run A has run. **The block is not
+(12 threads), and views/ now holds its LEF (unchanged) and Liberty. `signoff
+run --record` of that build folder in the main checkout at 30cbdb5 (run r24
+A full) gave **SIGNOFF OPEN: 27 groups pass, with rtl, antenna and slack
+open** under their pending rows: setup misses by 0.230 ns on 45 endpoints
+(lanes to the labeler's pair_label) and meas_ready's output budget by 0.148
+ns, one antenna net is left (ratio 820.94 on met1 against 400), and the
+`rtl` group does not prove 164 registers equal to the RTL (cause not read;
+gatesim and equiv pass). DRC, LVS, routing, electrical, clocks, power, IR,
+bench, coverage, mutants and the others pass, and runs/signoff.csv is this
+run's. The project's clock report fails on core_clk insertion (3.094 ns
+against 3.0 ns) and the manufacturability check on the trunk wire below
+met3 (1,094.55 um) and the reserved tracks (327 shapes); the Liberty, LEF,
+scan and reset checks pass. **The block is not
 signed off.** The figures below that name no r24 run come from the RTL of
 307b149 and before.
 
@@ -333,8 +333,8 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   output budget -0.148 ns, one antenna net after the ECO's last route, the
   `rtl` group's 164 registers not proved equal to the RTL, core_clk
   insertion 3.094 ns in the clock report, and the manufacturability misses
-  (runs/r24_arithmetic.rst section 6). No `make signoff --record` of it has
-  run, so runs/signoff.csv is r23 O's. The ECO's slew mending now takes
+  (runs/r24_arithmetic.rst section 6). runs/signoff.csv is from its `signoff run
+  --record` (SIGNOFF OPEN). The ECO's slew mending now takes
   every pin above 0.9 of its limit (560e040), and electrical passes in A.
   Its cell count is 5% over the planned 36,000, and its starting
   utilization, 0.4541, lies 0.0009 inside the floorplan check.
