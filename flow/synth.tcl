@@ -16,12 +16,18 @@ file mkdir $out_dir
 # Read
 #------------------------------------------------------------------------------
 # Kit cells and macros are read as black boxes, so the RTL's own instances of
-# clock gates and SRAMs are kept as they are.
+# clock gates and SRAMs are kept as they are. Unpacked arrays are read as
+# registers, not as memories: the memory passes widened the labeler's
+# pair_label (32 words of 6 bits) to 2 words of 96 bits, whose flops came out
+# named pair_label[1][0] and so on, names that the RTL gives to other bits,
+# and the sign-off's comparison with the RTL matched them by name and failed
+# (run r24 A; runs/r25_register_names.rst). As registers, the array's flops
+# are named pair_label[0] to pair_label[191], names that no other bit has.
 read_liberty -lib $cell_lib
 foreach lib $macro_libs {
     read_liberty -lib $lib
 }
-read_slang --keep-hierarchy --top $top {*}$files
+read_slang --keep-hierarchy --no-implicit-memories --top $top {*}$files
 hierarchy -check -top $top
 
 #------------------------------------------------------------------------------
