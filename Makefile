@@ -206,9 +206,10 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc)
 # The closing ECO repairs timing, design rules and antennas on routed
 # parasitics, and the final stage reads its database. The route stage's
 # parasitics are extracted in a session of their own, because extraction
-# rewrites the wires of the database in its session.
+# rewrites the wires of the database in its session. eco.tcl's last round
+# (last_round) ends the stage; the loop's bound only stops a runaway.
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
-	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/wires.tcl flow/dogf/clock_cells.tcl flow/dogf/held_nets.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
+	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/eco_ports.tcl flow/dogf/wires.tcl flow/dogf/clock_cells.tcl flow/dogf/held_nets.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(LOG_DIR)
@@ -221,7 +222,7 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@"; \
 	env $$eco ECO_ROUND=0 $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_0.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/eco_0.log; exit 1; }; \
-	for round in 1 2 3 4 5 6; do \
+	for round in $$(seq 1 12); do \
 	  for attempt in 1 2 3 4 5; do \
 	    env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route_$$attempt.log 2>&1 \
 	      || { tail -30 $(LOG_DIR)/eco_$${round}_route_$$attempt.log; exit 1; }; \
@@ -236,7 +237,9 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = again || break; \
 	done; \
 	test -f $@ || { echo "eco: no database after the last round"; exit 1; }; \
-	cat $(LOG_DIR)/eco_0.log $(LOG_DIR)/eco_[1-6]_*.log > $(LOG_DIR)/eco.log; \
+	{ cat $(LOG_DIR)/eco_0.log; for done_round in $$(seq 1 $$round); do \
+	    cat $(LOG_DIR)/eco_$${done_round}_route_*.log $(LOG_DIR)/eco_$${done_round}_parasitics.log $(LOG_DIR)/eco_$${done_round}_repair.log; \
+	  done; } > $(LOG_DIR)/eco.log; \
 	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
 
 $(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/dogf/routed.tcl constraints/func.sdc))

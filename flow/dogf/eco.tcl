@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
 source [file join [file dirname [info script]] held_nets.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 # An ECO names its database and its change script; both are given on the
 # command line, so that the frozen design's own scripts stay as they are.
@@ -1283,24 +1284,26 @@ if {$eco_round == 0} {
 # first trial, repairs made on estimated parasitics left 24 slew pins
 # (diodes added after the repair) and a setup miss 0.14 ns worse than the
 # repair had estimated.
-# Rounds 1 to last_repair_round repair timing, design rules and antennas.
-# The route of the last repair round can break the antenna rule again on the
-# nets it routes, and no repair followed it: in run r17 (the clean run and
-# trial P) one net stayed over the limit at a clock gate copy's scan-enable
-# pin. So when that round still has antenna violations, one more round
-# (last_round) follows that adds only diodes and antenna buffers
-# (buffer_antenna_pins) and mends slew on the routed parasitics
-# (upsize_slew_drivers), with no timing repair, routes again and ends the
-# stage whatever it finds. The slew mending is there because the route of
-# the last repair round also makes slew misses on the nets it routes: in run
-# r22 L round 3's repair left 0 of its 6 slew pins, and round 4's route came
-# back with 16, which the antenna-only round left as they were.
-# The rounds before the antenna-only one repair timing as well; there are
-# four of them, since each brings the routed setup closer: in run r23 P
-# rounds 1 to 3 routed at -0.258, -0.104 and -0.012 ns, and the round after
-# the third repair was the antenna-only one (three timing rounds before r23).
-set last_repair_round 5
-set last_round [expr {$last_repair_round + 1}]
+# Rounds 1 to last_timing_round repair timing, design rules and antennas.
+# The route of the last timing round can break the antenna rule again on the
+# nets it routes: in run r17 (the clean run and trial P) one net stayed over
+# the limit at a clock gate copy's scan-enable pin. So while a round after
+# it still has antenna, slew or capacitance misses, it adds only diodes and
+# antenna buffers (buffer_antenna_pins) and mends slew on the routed
+# parasitics (upsize_slew_drivers), with no timing repair, and routes again;
+# last_round ends the stage whatever it finds. The slew mending is there
+# because the route of the last timing round also makes slew misses on the
+# nets it routes: in run r22 L round 3's repair left 0 of its 6 slew pins,
+# and round 4's route came back with 16. There are two such rounds before
+# the last, since one was not always enough: in run r24 A the route after
+# the antenna-only round broke the rule again on one net (ratio 820.94 on
+# met1), and the stage ended with it.
+# The timing rounds are six, since each brings the routed setup closer: in
+# run r23 P rounds 1 to 3 routed at -0.258, -0.104 and -0.012 ns, and in run
+# r24 A rounds 1 to 5 (after four timing repairs) at -0.635, -0.530, -0.336,
+# -0.293 and -0.230 ns.
+set last_timing_round 6
+set last_round [expr {$last_timing_round + 3}]
 set round_prefix [file rootname $eco_result]
 set status [open $round_prefix.round.status w]
 set access_stop_file $round_prefix.round.access_stops
@@ -1369,7 +1372,7 @@ set cap_pins  [sta::max_capacitance_violation_count]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO round $eco_round antenna_nets $antenna_nets slew_pins $slew_pins capacitance_pins $cap_pins setup_wns_ns $setup_wns hold_wns_ns $hold_wns"
-set antenna_only [expr {$eco_round == $last_repair_round}]
+set antenna_only [expr {$eco_round > $last_timing_round}]
 if {($antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0 && $setup_wns >= 0 && $hold_wns >= 0)
     || $eco_round == $last_round
     || ($antenna_only && $antenna_nets == 0 && $slew_pins == 0 && $cap_pins == 0)} {
@@ -1425,6 +1428,14 @@ if {$antenna_nets > 0} {
     set_placement_padding -masters $diode_master -left 0 -right 0
     puts "ECO round $eco_round diode cells legalised: [legalise_changed_cells $masters]"
     set masters [cell_masters]
+}
+
+# The output ports' register branches on this round's parasitics
+# (eco_ports.tcl)
+if {!$antenna_only} {
+    foreach line [retune_port_branches] {
+        puts "ECO round $eco_round port branch $line"
+    }
 }
 
 # A round whose routed setup meets leaves the setup paths alone: every

@@ -68,76 +68,13 @@ set skew_floor  0.15
 # a delayed register stays below skew_latency.
 set skew_latency 2.85
 
-# The clock's latency at a register's clock pin: the earlier of the two
-# edges' late arrivals (the other edge comes half a period later).
-proc clock_arrival {pin} {
-    set earliest 1e30
-    foreach edge {rise fall} {
-        set arrival [get_property $pin arrival_max_$edge]
-        if {$arrival ne "" && $arrival < $earliest} {
-            set earliest $arrival
-        }
-    }
-    return $earliest
-}
-
 #------------------------------------------------------------------------------
 # Port registers: an earlier clock for a failing output port
 #------------------------------------------------------------------------------
-# An output port's budget counts from the block's clock pin, so the tree's
-# insertion to the port's register is part of the path. In run r20 F the
-# meas_ready register's clock arrived at 2.967 ns (r18 B: 2.789 ns), 1.151
-# ns of it in the balancing delay cell clkbuf_pad_513 that its branch shares
-# with the other registers of its tap, and the port missed its budget by
-# 0.097 ns. The register of a port that misses port_skew_target gets a
-# branch of its own from the net at that delay cell's input: a smaller delay
-# cell (and an inverter where the cells between that net and the register
-# invert), beside the register. The largest delay of port_delay_masters that
-# brings the port to the target is kept, as long as the register's clock
-# stays within port_window of the mean arrival at the clock's registers
-# (sign-off's port window is 0.5 ns) and its data pins keep skew_floor.
-set port_skew_target 0.05
-set port_window      0.35
-set port_delay_masters {
-    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
-    sky130_fd_sc_hd__clkbuf_1
-}
-set port_inverter_master sky130_fd_sc_hd__clkinv_2
-
-# The mean late arrival at the register clock pins of a clock
-proc mean_register_arrival {clock_name} {
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -hierarchical */CLK] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock_name} {
-            continue
-        }
-        set arrival [clock_arrival $pin]
-        if {$arrival < 1e29} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-# The worst data slack at a cell's input pins other than its clock
-proc data_slack {cell} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[sta::is_clock $pin]} {
-            continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
+# The branch and its settings are described in eco_ports.tcl, whose
+# retune_port_branches checks each branch again on every repair round's own
+# extraction. The port and the register are kept as properties of the delay
+# cell for it.
 set port_branches {}
 set port_index 0
 foreach bterm [[block] getBTerms] {
@@ -241,7 +178,7 @@ foreach bterm [[block] getBTerms] {
         set new_data [data_slack $cell]
         puts [format "ECO port register try %s %s: port %.3f, clock %.3f, data %.3f" \
             $port_name $master $new_port $new_arrival $new_data]
-        if {$new_arrival < $mean - $port_window || $new_data < $skew_floor} {
+        if {$new_arrival < $mean - $port_window || $new_data < $port_data_floor} {
             break
         }
         if {$new_port > $port_slack && ($kept eq "" || $new_port > $kept_port)} {
@@ -263,6 +200,8 @@ foreach bterm [[block] getBTerms] {
         continue
     }
     $delay swapMaster [[ord::get_db] findMaster $kept]
+    odb::dbStringProperty_create $delay eco_port $port_name
+    odb::dbStringProperty_create $delay eco_port_register $cell_name
     lappend port_branches [format "%s %s %s%s, port %.3f>%.3f, clock %.3f>%.3f" $port_name $cell_name \
         [string map {sky130_fd_sc_hd__ ""} $kept] [expr {$inversions % 2 ? " and an inverter" : ""}] \
         $port_slack $kept_port $start_arrival $kept_arrival]
@@ -409,6 +348,91 @@ puts [format "ECO insertion pads changed: %d, latest register clock %.3f ns at %
 foreach line $insertion_changes {
     puts "ECO insertion $line"
 }
+#------------------------------------------------------------------------------
+# Launch registers: faster pads above the starts of failing paths
+#------------------------------------------------------------------------------
+# In run r24 A every routed setup miss (-0.230 ns on 45 endpoints) started
+# at one of four registers: the dyn registers of lanes 0 and 1 and the
+# labeler's upper_valid[0] and [1]. The data pins of the two dyn registers
+# had 1.716 and 1.380 ns to spare, and the timing repair stopped at about
+# -0.21 ns on its own estimate in each of A's rounds. On A's final database
+# (STA probe, routed parasitics), making clkbuf_pad_656, the
+# clkdlybuf4s15_1 above lane 0's dyn, a clkbuf_2 took the worst slack from
+# -0.230 to -0.186 ns and the total from -5.192 to -3.355 ns. So the pad
+# nearest above each start register of a failing path, worst first, takes
+# the next faster master of pad_faster (a pad is never taken out here) as
+# long as the worst slack stays and the total gains launch_gain, and the
+# register's clock stays above the latest register clock less
+# launch_skew (the clock report's skew limit is 0.6 ns). Hold is repaired
+# after this.
+set launch_gain 0.01
+set launch_skew 0.55
+proc speed_launch_pads {} {
+    global pad_faster launch_gain launch_skew
+    set changes {}
+    # Start registers of the failing paths, read out before any slack query
+    set starts {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path_end startpoint]
+        if {[get_property $start direction] ne "output"} {
+            continue
+        }
+        set name [get_full_name [lindex [get_cells -of_objects $start] 0]]
+        if {$name ni $starts} {
+            lappend starts $name
+        }
+    }
+    lassign [latest_register_clock] latest latest_pin
+    set floor [expr {$latest - $launch_skew}]
+    set tried {}
+    foreach name $starts {
+        set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pad [pad_above $inst]
+        if {$pad eq "" || [$pad getName] in $tried} {
+            continue
+        }
+        lappend tried [$pad getName]
+        set clock_pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+        set first [[$pad getMaster] getName]
+        set first_arrival [clock_arrival $clock_pin]
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+        set first_wns $wns
+        set first_tns $tns
+        set master $first
+        set arrival $first_arrival
+        while {[dict exists $pad_faster $master] && [dict get $pad_faster $master] ne ""} {
+            set faster [dict get $pad_faster $master]
+            $pad swapMaster [[ord::get_db] findMaster $faster]
+            set new_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            set new_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+            set new_arrival [clock_arrival $clock_pin]
+            if {$new_wns < $wns || $new_tns < $tns + $launch_gain || $new_arrival < $floor} {
+                $pad swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            set master $faster
+            set wns $new_wns
+            set tns $new_tns
+            set arrival $new_arrival
+        }
+        if {$master ne $first} {
+            lappend changes [format "%s above %s %s>%s (clock %.3f>%.3f ns, setup %.3f>%.3f ns, total %.3f>%.3f ns)" \
+                [$pad getName] $name [short_master $first] [short_master $master] $first_arrival $arrival \
+                $first_wns $wns $first_tns $tns]
+        }
+    }
+    return $changes
+}
+set launch_changes [speed_launch_pads]
+puts "ECO launch pads changed: [llength $launch_changes]"
+foreach line $launch_changes {
+    puts "ECO launch pad $line"
+}
+
 # The path ends are read out first: a slack query can update the timing,
 # which frees the path ends of the search (the session stopped on an
 # assertion when slacks were read inside this loop).
