@@ -225,9 +225,14 @@ foreach line $port_branches {
 # ns with the worst setup slack unchanged (-0.412 ns), and the eleventh
 # (pad_86, a clkdlybuf4s25_1 above pair_label registers) took it to -0.727
 # ns. So while the latest register is later than insertion_target, the
-# pad nearest above it is made shorter (the next of pad_faster, or taken
-# out after a clkbuf_2), and the change is kept only where the worst setup
-# slack stays within insertion_setup_loss of where it was.
+# pad nearest above it is made shorter (the next of pad_faster), and the
+# change is kept only where the worst setup slack stays within
+# insertion_setup_loss of where it was. A pad is not taken out: in run r24
+# A's change, and again when its route went through this ECO, taking out
+# clkbuf_pad_812 (a clkbuf_2) made that pad's output pin a setup endpoint
+# of the session's timer at -8.561 ns, which stayed there once the pad's
+# loads were joined to it again, and the setup repair of the change then
+# worked against that endpoint.
 set insertion_target     2.96
 set insertion_setup_loss 0.005
 set insertion_rounds     24
@@ -235,7 +240,6 @@ set pad_faster {
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_2        ""
 }
 
 # The latest register clock pin: {arrival pin}
@@ -307,36 +311,14 @@ for {set round 0} {$round < $insertion_rounds && $latest > $insertion_target} {i
     }
     set faster [dict get $pad_faster $master]
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set pad_net  [clock_output_net $pad]
-    set feed_net [[$pad findITerm A] getNet]
-    set loads {}
-    if {$faster ne ""} {
-        $pad swapMaster [[ord::get_db] findMaster $faster]
-    } else {
-        # Taken out: its loads join its input net.
-        set loads [lmap iterm [$pad_net getITerms] {expr {[$iterm getInst] ne $pad ? $iterm : [continue]}}]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $feed_net
-        }
-    }
+    $pad swapMaster [[ord::get_db] findMaster $faster]
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
     lassign [latest_register_clock] new_latest new_pin
     if {$setup_after < $setup_before - $insertion_setup_loss} {
-        if {$faster ne ""} {
-            $pad swapMaster [[ord::get_db] findMaster $master]
-        } else {
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $pad_net
-            }
-        }
+        $pad swapMaster [[ord::get_db] findMaster $master]
         puts [format "ECO insertion %s %s>%s not kept: setup %.3f>%.3f ns" $pad_name \
             [short_master $master] [short_master $faster] $setup_before $setup_after]
         break
-    }
-    if {$faster eq ""} {
-        set_aside $pad $pad_net
     }
     lappend insertion_changes [format "%s %s>%s (%.3f>%.3f ns, setup %.3f>%.3f ns)" $pad_name \
         [short_master $master] [short_master $faster] $latest $new_latest $setup_before $setup_after]
