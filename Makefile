@@ -189,13 +189,14 @@ check-scan-bad: $(FLOW_DIR)/stitch.odb
 #------------------------------------------------------------------------------
 # Clock tree, routing and stream
 #------------------------------------------------------------------------------
-.PHONY: cts global_route route_clock route eco route-picture final-picture final gds
+.PHONY: cts global_route route_clock route eco npc route-picture final-picture final gds
 
 cts: $(FLOW_DIR)/clock.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route_clock: $(FLOW_DIR)/route_clock.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+npc: $(FLOW_DIR)/npc.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -206,43 +207,25 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/route_clock.odb constraints/func.sdc)
 # The closing ECO repairs timing, design rules and antennas on routed
 # parasitics, and the final stage reads its database. The route stage's
 # parasitics are extracted in a session of their own, because extraction
-# rewrites the wires of the database in its session. eco.tcl's last round
-# (last_round) ends the stage; the loop's bound only stops a runaway.
+# rewrites the wires of the database in its session (flow/eco_rounds.sh).
 $(STAMP_DIR)/eco.hash: FORCE | $(FLOW_DIR)/route.odb
 	$(call stamp,flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_timing.tcl flow/dogf/eco_skew.tcl flow/dogf/eco_ports.tcl flow/dogf/wires.tcl flow/dogf/clock_cells.tcl flow/dogf/held_nets.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt constraints/func.sdc)
 
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.hash
 	@mkdir -p $(LOG_DIR)
-	@start=$$(date +%s); \
-	PARASITICS_DB=$(FLOW_DIR)/route.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_parasitics.log 2>&1 \
-	  || { tail -30 $(LOG_DIR)/eco_parasitics.log; exit 1; }; \
-	extracted=$$(date +%s); \
-	rm -f $@ $(FLOW_DIR)/eco.round* $(FLOW_DIR)/eco.routed*; \
-	eco="ECO_START=$(FLOW_DIR)/route.odb ECO_MARKERS=$(FLOW_DIR)/reports/route_drc.rpt \
-	  ECO_CHANGE=flow/dogf/eco_timing.tcl ECO_RESULT=$@"; \
-	env $$eco ECO_ROUND=0 $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_0.log 2>&1 \
-	  || { tail -30 $(LOG_DIR)/eco_0.log; exit 1; }; \
-	for round in $$(seq 1 12); do \
-	  for attempt in 1 2 3 4 5; do \
-	    env $$eco ECO_ROUND=$$round ECO_PHASE=route $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_route_$$attempt.log 2>&1 \
-	      || { tail -30 $(LOG_DIR)/eco_$${round}_route_$$attempt.log; exit 1; }; \
-	    test "$$(cat $(FLOW_DIR)/eco.round.status)" = reroute || break; \
-	  done; \
-	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = routed \
-	    || { echo "eco: round $$round's route stopped on pins without access five times"; exit 1; }; \
-	  PARASITICS_DB=$(FLOW_DIR)/eco.routed$$round.odb $(OPENROAD) flow/dogf/parasitics.tcl > $(LOG_DIR)/eco_$${round}_parasitics.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/eco_$${round}_parasitics.log; exit 1; }; \
-	  env $$eco ECO_ROUND=$$round ECO_PHASE=repair $(OPENROAD) flow/dogf/eco.tcl > $(LOG_DIR)/eco_$${round}_repair.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/eco_$${round}_repair.log; exit 1; }; \
-	  test "$$(cat $(FLOW_DIR)/eco.round.status)" = again || break; \
-	done; \
-	test -f $@ || { echo "eco: no database after the last round"; exit 1; }; \
-	{ cat $(LOG_DIR)/eco_0.log; for done_round in $$(seq 1 $$round); do \
-	    cat $(LOG_DIR)/eco_$${done_round}_route_*.log $(LOG_DIR)/eco_$${done_round}_parasitics.log $(LOG_DIR)/eco_$${done_round}_repair.log; \
-	  done; } > $(LOG_DIR)/eco.log; \
-	echo "eco: $$(( $$(date +%s) - start )) s, extraction $$(( extracted - start )) s" | tee $(LOG_DIR)/eco.time
+	flow/eco_rounds.sh $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_drc.rpt flow/dogf/eco_timing.tcl $@ $(LOG_DIR)/eco
 
-$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/dogf/routed.tcl constraints/func.sdc))
+# The npc stage takes the closing ECO's database through one more change,
+# the and2_0 cells whose nitride poly cut a neighbour comes too near
+# (flow/dogf/eco_npc.tcl), in the same rounds.
+$(STAMP_DIR)/npc.hash: FORCE | $(FLOW_DIR)/eco.odb
+	$(call stamp,flow/eco_rounds.sh flow/lib/*.tcl flow/dogf/setup.tcl flow/dogf/routed.tcl flow/dogf/parasitics.tcl flow/dogf/eco.tcl flow/dogf/eco_npc.tcl flow/dogf/eco_ports.tcl flow/dogf/wires.tcl flow/dogf/clock_cells.tcl flow/dogf/held_nets.tcl $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.drc.rpt constraints/func.sdc)
+
+$(FLOW_DIR)/npc.odb: $(STAMP_DIR)/npc.hash
+	@mkdir -p $(LOG_DIR)
+	flow/eco_rounds.sh $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.drc.rpt flow/dogf/eco_npc.tcl $@ $(LOG_DIR)/npc
+
+$(eval $(call flow_stage,final,$(FLOW_DIR)/npc.odb flow/dogf/routed.tcl constraints/func.sdc))
 
 # The congestion picture needs the GUI, drawn off screen.
 $(FLOW_DIR)/reports/congestion.png: $(FLOW_DIR)/route.odb flow/dogf/route_picture.tcl

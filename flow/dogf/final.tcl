@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 
-open_stage $build_dir/eco.odb
+# The npc stage is the last change on the closing ECO's database.
+open_stage $build_dir/npc.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
