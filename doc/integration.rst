@@ -19,15 +19,16 @@ net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification.
 
-The block is not signed off, and the misses that matter to the chip are
-listed in section 11. The abstract and the timing models in ``views/`` come
-from run r24 A, the layout of the present RTL, whose setup at the slow
-corner misses by 0.230 ns inside the block and whose meas_ready output
-misses its budget by 0.148 ns (run record r24, section 6). The abstract is
-identical to the one before. The figures in the tables below name the run
-they come from, and those of earlier runs were made on the RTL before the
-arithmetic of the dogf Interface Specification, sections 5.2 and 6.3, was
-changed; the ports, pins and outline are the same.
+The abstract and the timing models in ``views/`` come from run r25 B, the
+layout of the present RTL, whose whole sign-off run (B2) gave SIGNOFF PASS:
+setup and hold meet at every corner and every port meets its budget (run
+record r25, section 6). Two of the project's own targets are missed, the
+core_clk insertion delay and the clock trunk's and reserved tracks' rules
+of manufacture; section 11 lists them. The abstract is identical to the one
+before. The figures in the tables below name the run they come from, and
+those of runs before r24 were made on the RTL before the arithmetic of the
+dogf Interface Specification, sections 5.2 and 6.3, was changed; the
+ports, pins and outline are the same.
 
 2. Ports
 ========
@@ -251,20 +252,25 @@ Target                     Output
 11. Open Items
 ==============
 
-The block is not signed off. The misses that matter to the chip are given
-in the table below, for run r24 A (the present RTL, views/) and for the
-release run at 8a1704a, which ended with SIGNOFF OPEN.
+The misses that matter to the chip are given in the table below, for run
+r25 B (the present RTL, views/) and for the release run at 8a1704a, which
+ended with SIGNOFF OPEN.
 
 =====================  ===========================================  ======================================
-Item                   Run r24 A                                    Release 1.0
+Item                   Run r25 B (B2)                               Release 1.0
 =====================  ===========================================  ======================================
-Setup                  -0.230 ns at ss_100C_1v60 on 45 endpoints    -0.194 ns on 29 core endpoints
-meas_ready             -0.148 ns against its 8.2 ns outside budget  -0.263 ns
-Hold                   met at every corner (+0.080 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
-core_clk tree          3.094 ns insertion (target 3.0), 0.435 skew  3.084 ns insertion, 0.497 ns skew
+Setup                  met at ss_100C_1v60 (+0.026 ns)              -0.194 ns on 29 core endpoints
+meas_ready             met against its 8.2 ns outside budget        -0.263 ns
+Hold                   met at every corner (+0.080 ns at ff)         met (+0.030 ns at ff_n40C_1v95)
+core_clk tree          3.054 ns insertion (target 3.0), 0.515 skew  3.084 ns insertion, 0.497 ns skew
 Router markers         none (routing check)                         1,140
 DRC                    clean                                        397 deck violations
 LVS                    clean                                        120 shorts, some to vccd1 or vssd1
-Antenna                1 net (met1 ratio 820.94 against 400)        114 nets
+Antenna                none                                         114 nets
 Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit
 =====================  ===========================================  ======================================
+
+The project's manufacturability check fails on run r25 B as on every run
+before it: 786.39 um of clock trunk wire below met3, where the trunk's rule
+allows none, and 325 signal wire shapes in the reserved met4 tracks, the
+stubs to the SRAMs' edge pins (run record r25, section 6).

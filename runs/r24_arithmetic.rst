@@ -260,7 +260,8 @@ register recoded by synthesis (two RTL bits without a partner, clear_active,
 resolve_active and phase[3], phase[4] in the netlist). The same
 frame_ctrl and pair_label register names come out of synthesising 307b149's
 RTL, whose run O passed the group, so the cause is not these names alone;
-it was not read further. The gate simulation of the same netlist and the
+it was not read further. (Run r25 found the cause in the synthesis's memory
+names, runs/r25_register_names.rst section 2.) The gate simulation of the same netlist and the
 equivalence group pass.
 
 The project's own checks on A's final database::

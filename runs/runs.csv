@@ -77,3 +77,6 @@ r23_clean,4dcac71,route,,,,,,,fresh clone with an empty build folder; make signo
 r24_A0,2959d30,place,-2.955,-535.392,0.055,,,,new arithmetic; empty build folder at 12 threads; 38002 cells; labeler -2.955 and 48 resolution endpoints failing (multiplier partial products -1.360; moment dividers -0.189); stopped after placement
 r24_A1,16617a6,clock,-0.400,-12.380,0.047,,,,non-restoring dividers and a four-stage multiplier; 38702 cells; floorplan check fails (starting utilization 0.4552); place -3.388; after the clock stage the resolution unit meets (moment dividers +0.082; partial products +0.154); stopped in the global route
 r24_A,3155e85,final,-0.230,-5.192,0.080,0,0,,new arithmetic; empty build folder at 12 threads (worktree); 37793 cells; route 47 markers and 141 antenna nets; ECO of 4afd670 (the first ECO attempt stopped in round 1 on an antenna report pin moved by the slew mending); signoff run --only of all groups but lock bench coverage mutants and drc (drc on its own: passes): fails slack (-0.230 on 45; meas_ready -0.148) antenna (1 net) and rtl (164 registers not proved); electrical routing lvs clocks power ir pass; clock report fails (core_clk insertion 3.094); manufacturing fails (1094.55 um; 327); Liberty LEF scan reset pass; views/
+r25_trial,fff36d5,eco,-0.228,,0.079,,,,run r24 A's route (3155e85 synthesis) with the ECO of fff36d5 at 3 threads; rounds 1 to 3 routed at -0.318 -0.288 -0.228 (A: -0.635 -0.530 -0.336); repairs ended at -0.107 -0.051 -0.023 on their estimates; stopped in round 4's route; no final database
+r25_B1,fff36d5,final,0.026,0,0.080,0,2,,unpacked arrays as registers (4e7c1da); empty build folder at 12 threads; 37808 cells; route 46 markers and 123 antenna nets; ECO rounds -0.000 +0.037 -0.066 +0.026 +0.025 +0.025 (ended at round 6 clean); make signoff: 29 groups pass; drc fails on 2 npc.2 at and2_0 cells; stopped in the project's checks after the Liberty check
+r25_B2,caa132f,final,0.026,0,0.080,0,0,696893,B1's database through the npc stage (13 and2_0 made and2_1; round 1 clean at +0.026); make signoff --record: SIGNOFF PASS (30 groups); clock report fails (core_clk insertion 3.054); manufacturing fails (786.39 um; 325); Liberty LEF scan reset pass; views/ and runs/signoff.csv

@@ -12,36 +12,33 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Run r24 A is the layout of main's RTL.** From 2959d30 (engine as of
-3155e85) on, the cell update and the records follow the arithmetic of the
-dogf Interface Specification, sections 5.2, 5.4 and 6.3: every decay step
-moves a nonzero log-odds or belief at least one toward zero, the velocity
-blend, the means and the priors are rounded to nearest with halves away from
-zero, and the moments are taken about the exact mean, so they no longer
-depend on where a cluster lies (runs/r24_arithmetic.rst). The RTL passes
-every bench run, with coverage and mutants above their bars (`signoff run
---only lock,design,bench,coverage,mutants` at 3155e85), and synthesises to
-37,793 cells. Run r24 A built it from an empty build folder at 3155e85 with
-main's ECO (4afd670) through the final database, GDS and hand-off views
-(12 threads), and views/ now holds its LEF (unchanged) and Liberty. `signoff
-run --record` of that build folder in the main checkout at 30cbdb5 (run r24
-A full) gave **SIGNOFF OPEN: 27 groups pass, with rtl, antenna and slack
-open** under their pending rows: setup misses by 0.230 ns on 45 endpoints
-(lanes to the labeler's pair_label) and meas_ready's output budget by 0.148
-ns, one antenna net is left (ratio 820.94 on met1 against 400), and the
-`rtl` group does not prove 164 registers equal to the RTL (cause not read;
-gatesim and equiv pass). DRC, LVS, routing, electrical, clocks, power, IR,
-bench, coverage, mutants and the others pass, and runs/signoff.csv is this
-run's. The project's clock report fails on core_clk insertion (3.094 ns
-against 3.0 ns) and the manufacturability check on the trunk wire below
-met3 (1,094.55 um) and the reserved tracks (327 shapes); the Liberty, LEF,
-scan and reset checks pass. **The block is not
-signed off.** The figures below that name no r24 run come from the RTL of
-307b149 and before.
+**Run r25 B is the layout of main's RTL and flow (caa132f).** It was
+built from an empty build folder in a worktree: `make route` at 4e7c1da,
+the closing ECO at fff36d5 and the npc stage, final stage, GDS and hand-off
+views at caa132f (12 threads; runs/r25_register_names.rst). `make signoff
+SIGNOFF_ARGS=--record` on its build folder in the main checkout at caa132f
+(run B2) gave **SIGNOFF PASS: every sign-off group passes**, and
+runs/signoff.csv and views/ (Liberty; the
+LEF is unchanged) are B2's. Setup meets at ss (+0.026 ns), hold at ff
+(+0.080 ns), meas_ready meets its budget, and the rtl, drc, antenna, lvs
+and electrical groups pass. Three changes took run r24 A's open items:
+synthesis reads unpacked arrays as registers, so that flops keep names of
+their own and the `rtl` group can match them (4e7c1da); the ECO checks the
+output port branches on each round's extraction, speeds the pads above
+failing launch registers, no longer takes pads out (which left a false
+endpoint in the session's timer) and runs up to six timing rounds
+(14245ab, fff36d5); and the npc stage makes an and2_0 with a neighbour at
+its npc tab an and2_1 (caa132f), after B's first sign-off (B1) failed drc
+on two npc.2 notches. The project's clock report still fails on core_clk
+insertion (3.054 ns at u_resolve.job[1] against 3.0 ns), and the
+manufacturability check on the trunk wire below met3 (786.39 um) and the
+reserved tracks (325 shapes); the Liberty, LEF, scan and reset
+checks pass. Figures below that name no r25 run come from earlier RTL or
+flows.
 
 **Release 1.0** is commit 9560e58 (tag `release-1.0`), built by the
-clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst).
-**The block is not signed off.** Since release 1.0 the placement is spread
+clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst),
+which ended with SIGNOFF OPEN. Since release 1.0 the placement is spread
 (target density 0.30 with the placer's routability mode) and the closing
 ECO stage, in rounds that each route in a session of their own and repair
 on their own extraction, is part of the chain. Run r18 B built 4b99836's
@@ -135,6 +132,14 @@ a clean checkout.
 
 Runs behind the figures:
 
+- **r25 B2**: an empty build folder in a worktree, `make route` at 4e7c1da,
+  the ECO at fff36d5, the npc, final, GDS and hand-off stages at caa132f
+  (12 threads), then `make signoff THREADS=14 SIGNOFF_ARGS=--record` on
+  that build folder in the main checkout at caa132f (runs/r25_register_names.rst).
+  **r25 B1**: the same build folder before the npc stage, the same command
+  at fff36d5 (drc failed; stopped in the project's checks).
+- **r24 A**: an empty build folder at 3155e85 with the ECO of 4afd670,
+  `signoff run --record` in the main checkout at 30cbdb5 (runs/r24_arithmetic.rst).
 - **release**: clean-checkout `make signoff` at 8a1704a (runs/release-1.0.rst).
 - **r14**: the spread placement to route and `make signoff` at 7a21483, the
   final stage reading the route (runs/r14_spread_route.rst).
@@ -200,32 +205,32 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | about 36,000 | 37,793 after synthesis (r24 A, with the resolution unit's five dividers); 34,148 before the arithmetic changed | r24 A, 3155e85; release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r24 A (new RTL): -0.230 ns on 45 of 19,164 endpoints (lane dyn to labeler pair_label); meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | r24 A: meets, +0.080 ns at ff; meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | r24 A: meas_ready -0.148 ns, the other ports meet; all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
+| Cells | about 36,000 | 37,798 after synthesis (r25 B, unpacked arrays as registers); 37,793 after synthesis (r24 A, with the resolution unit's five dividers); 34,148 before the arithmetic changed | r25 B2, caa132f; r24 A, 3155e85; release, 8a1704a |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r25 B2: meets, +0.026 ns (signoff run); r24 A (new RTL): -0.230 ns on 45 of 19,164 endpoints (lane dyn to labeler pair_label); meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | r25 B2: meets, +0.080 ns at ff; r24 A: meets, +0.080 ns at ff; meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | r25 B2: all meet (meas_ready +0.340 ns, its register on a branch of its own at 2.418 ns); r24 A: meas_ready -0.148 ns, the other ports meet; all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 3155e85 (r15 H the same) |
 | Object list latency | <= 2,400 core_clk cycles | 1,323 (workload figure); 1,552 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 3155e85; r15 H |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | r24 A: 3.094 ns (over), 0.435 ns routed (clock report); 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | r24 A: 1.473 ns, 0.091 ns; 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | r24 A: meets (clocks check, 121.9 ps); meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Slew at ss | 0.75 ns | r24 A: meets (electrical check); meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Static IR drop | 3% per rail, 4 mW per SRAM | r24 A: passes (1.06 mV); passes (ir check) | r24 A, 3155e85 (ECO 4afd670); r23 O, r22 M, r18 B |
-| Power | recorded | r24 A: 142.6 mW; 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967 |
-| Scan | eight balanced chains | 7,819 flops in chains of 977 and 978, shift passes on the stitched netlist (r24 A, 3155e85); 8 x 952 flops, shift passes on all 8 chains of the final netlist | r24 A, 3155e85; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Clock trunk below met3 | none | r24 A: 1,094.55 um in 254 shapes; 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
-| Padding | one site beside every scan flop, full adder, mux4 | r24 A: held on all 9,532; held on all 9,342 cells | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Antennas | none | r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | r25 B2: 3.054 ns (over), 0.515 ns routed (clock report); r24 A: 3.094 ns (over), 0.435 ns routed (clock report); 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | r25 B2: 1.510 ns, 0.099 ns; r24 A: 1.473 ns, 0.091 ns; 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | r25 B2: meets (clocks check, 121.2 ps); r24 A: meets (clocks check, 121.9 ps); meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | r25 B2: meets (electrical check, worst 0.630 ns); r24 A: meets (electrical check); meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Static IR drop | 3% per rail, 4 mW per SRAM | r25 B2: passes (1.06 mV); r24 A: passes (1.06 mV); passes (ir check) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, r22 M, r18 B |
+| Power | recorded | r25 B2: 141.27 mW; r24 A: 142.6 mW; 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967 |
+| Scan | eight balanced chains | 7,819 flops in chains of 977 and 978, shift passes on all 8 chains of the final netlist (r25 B2); 7,819 flops in chains of 977 and 978, shift passes on the stitched netlist (r24 A, 3155e85); 8 x 952 flops, shift passes on all 8 chains of the final netlist | r25 B2, caa132f; r24 A, 3155e85; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Clock trunk below met3 | none | r25 B2: 786.39 um in 325 shapes; r24 A: 1,094.55 um in 254 shapes; 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
+| Padding | one site beside every scan flop, full adder, mux4 | r25 B2: held on all 9,509; r24 A: held on all 9,532; held on all 9,342 cells | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | r25 B2: 325 signal wire shapes; r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | r25 B2: clean (r25 B1: 2 npc.2 at and2_0 cells, section 5 of its record); r24 A: clean; clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r25 B2, caa132f; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | r25 B2: none; r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 3155e85 (release the same) |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 3155e85 |
 
-The run records are runs/r23_slow_cells.rst, runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
+The run records are runs/r25_register_names.rst, runs/r24_arithmetic.rst, runs/r23_slow_cells.rst, runs/r22_eco_slew_round.rst, runs/r21_eco_clock_antenna.rst, runs/r20_trunk_reroute.rst, runs/r19_trunk_diodes.rst, runs/r18_antenna_round.rst, runs/r17_launch_gates.rst, runs/r16_trunk_npc.rst, runs/r15_eco.rst, runs/r14_spread_route.rst,
 runs/r13_placement_density.rst, runs/release-1.0.rst, runs/r12_eco.rst,
 runs/r11_release_candidate.rst, runs/r10_clock_trunk.rst,
 runs/r09_clock_route.rst, runs/r09_placement_trials.rst and
@@ -239,8 +244,8 @@ Closed:
   coverage and mutants above their bars (at 3155e85). The RTL was frozen at
   747b70c (runs/freeze.rst) and changed again from 2959d30 to 3155e85 for the
   arithmetic of the cell update and the records (runs/r24_arithmetic.rst);
-  the synthesised and final netlists of the new RTL have not been
-  simulated, since its layout has not been finished.
+  the synthesised and final netlists of run r25 B pass the gate simulation
+  of every bench run (gatesim, B2).
 - The placement no longer packs the labeler: at a target density of 0.30
   with the routability mode the detailed route took 24 minutes and left 42
   markers (release: 2 h 9 min, 1,200), all between fixed trunk nets and
@@ -326,35 +331,30 @@ repair. On r22 M's route, setup went from -0.454 ns (M) to -0.215 ns
 the equivalence, gate simulation, antenna, routing and clocks groups
 pass).
 
+Since run r25 (runs/r25_register_names.rst): synthesis reads unpacked
+arrays as registers, so every flop keeps a name of its own and the `rtl`
+group matches the netlist to the RTL (it failed in r24 A on the labeler's
+widened pair_label memory); the ECO checks the output ports' register
+branches on each round's extraction, speeds the pads above failing launch
+registers, never takes a pad out, and runs six timing rounds before its
+antenna-only rounds; the npc stage makes an and2_0 with a neighbour at its
+npc tab an and2_1. Run B2: SIGNOFF PASS, 30 groups.
+
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- Run r24 A, the layout of main's RTL (3155e85 with the ECO of 4afd670),
-  is not signed off: setup -0.230 ns on 45 endpoints and meas_ready's
-  output budget -0.148 ns, one antenna net after the ECO's last route, the
-  `rtl` group's 164 registers not proved equal to the RTL, core_clk
-  insertion 3.094 ns in the clock report, and the manufacturability misses
-  (runs/r24_arithmetic.rst section 6). runs/signoff.csv is from its `signoff run
-  --record` (SIGNOFF OPEN). The ECO's slew mending now takes
-  every pin above 0.9 of its limit (560e040), and electrical passes in A.
-  Its cell count is 5% over the planned 36,000, and its starting
-  utilization, 0.4541, lies 0.0009 inside the floorplan check.
-- Setup meets in r23 Q (+0.003 ns) with main's ECO on r22 M's route, but
-  only ten sign-off groups ran on Q (drc, lvs, power, ir, corners and the
-  others did not), and the electrical check fails there: 8 pins of the
-  scan-enable net to g_lane[3]'s capture gate copies at 0.753 ns (limit
-  0.75 ns). The antenna-only round's slew mending takes only pins already
-  over the limit (and SRAM inputs); these stood at 0.737 ns before its
-  diode and route (runs/r23_slow_cells.rst section 5). Since 560e040 the
-  slew mending of every round takes each pin above 0.9 of its limit, and
-  run r24 A's electrical check passes with it. r23 O, the last
-  full sign-off (39d7967): SIGNOFF OPEN, only the slack open at -0.215 ns.
-- Run r24 A built main's RTL and flow (its stages' content stamps equal
-  4afd670's) from an empty build folder in a worktree, in about 3 hours at
-  12 threads to the hand-off views (ECO 2,730 s), but its sign-off ran as
-  `signoff run --only` in parts, not as `make signoff` from a clean
-  checkout, and the ECO's first attempt stopped at round 1 and was run
-  again after 4afd670 (runs/r24_arithmetic.rst section 5).
-- Clock trunk wire below met3: 621.92 um in r22 M (695.69 um in r21 K),
+- Run r25 B2 passes the sign-off (SIGNOFF PASS), but two of the project's
+  own targets are missed: core_clk insertion is 3.054 ns at
+  u_resolve.job[1] against 3.0 ns (the ECO's insertion step took only the
+  pad nearest above the latest register, a clkbuf_2, while a
+  clkdlybuf4s25_1 stands above it), and the manufacturability check fails
+  on the clock trunk's wire below met3 (786.39 um) and 325 reserved-track
+  shapes. Both are rows of signoff/pending. Its cell count, 37,798, is 5%
+  over the planned 36,000; its starting utilization is 0.4542.
+- Main's flow has not run as a whole from a clean checkout: run B ran its
+  stages in a worktree from an empty build folder, with the ECO and the
+  npc stage at later commits than the route (the stages before carry the
+  same content), and the sign-off in the main checkout.
+- Clock trunk wire below met3: 786.39 um in r25 B2, 621.92 um in r22 M (695.69 um in r21 K),
   nearly all on trunk nets that the ECO routes again, among them leaf nets
   that round 0's useful-skew buffers turn into trunk nets. Routing those
   nets in detail before the signal nets, even with the neighbours' wires
@@ -364,8 +364,8 @@ Open (the open sign-off checks and the manufacturability misses are also rows of
   moves of signal cells off trunk cells (r19 D), the global route of the
   ECO's trunk nets alone on met3 and met4 (r20; best figure 443.77 um in
   r20 F3) and the trunk-first detailed routes of r22's probes.
-- The ECO ends after the route that follows its antenna-only round
-  whatever that route leaves (no miss in r22 M). Antenna buffers stand only
+- The ECO ends at its ninth round whatever that round's route leaves (two
+  antenna-only rounds may come before it; B2 needed none). Antenna buffers stand only
   at SRAM pins; at standard cell pins, buffers moved the violation to the
   buffer's input (r21 I).
 - Reserved tracks: the met4 stubs to the SRAMs' top and bottom edge pins
