@@ -225,9 +225,14 @@ foreach line $port_branches {
 # ns with the worst setup slack unchanged (-0.412 ns), and the eleventh
 # (pad_86, a clkdlybuf4s25_1 above pair_label registers) took it to -0.727
 # ns. So while the latest register is later than insertion_target, the
-# pad nearest above it is made shorter (the next of pad_faster), and the
-# change is kept only where the worst setup slack stays within
-# insertion_setup_loss of where it was. A pad is not taken out: in run r24
+# nearest pad above it that has a faster master takes the next of
+# pad_faster, and the change is kept only where the worst setup slack stays
+# within insertion_setup_loss of where it was; a pad not kept is passed
+# over for the next pad above. Pads stand in chains: in run r25 B the latest
+# register, u_resolve.job[1] at 3.054 ns, lay under clkbuf_pad_993 and
+# clkbuf_pad_825 (both clkbuf_2, the fastest pad master) and above them
+# clkbuf_pad_290 (clkdlybuf4s25_1, 0.516 ns), and the step, which took only
+# the nearest pad, changed none. A pad is not taken out: in run r24
 # A's change, and again when its route went through this ECO, taking out
 # clkbuf_pad_812 (a clkbuf_2) made that pad's output pin a setup endpoint
 # of the session's timer at -8.561 ns, which stayed there once the pad's
@@ -256,11 +261,12 @@ proc latest_register_clock {} {
     return [list $latest $latest_pin]
 }
 
-# The nearest clock stage pad above a register, through buffers, inverters
-# and clock gates, or ""
-proc pad_above {inst} {
+# The clock stage pads above a register, nearest first, through buffers,
+# inverters, clock gates and the pads themselves
+proc pads_above {inst} {
+    set pads {}
     set net [[$inst findITerm CLK] getNet]
-    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -268,10 +274,10 @@ proc pad_above {inst} {
             }
         }
         if {$driver eq ""} {
-            return ""
+            break
         }
         if {[string match clkbuf_pad_* [$driver getName]]} {
-            return $driver
+            lappend pads $driver
         }
         set next NULL
         foreach iterm [$driver getITerms] {
@@ -280,6 +286,18 @@ proc pad_above {inst} {
             }
         }
         set net $next
+    }
+    return $pads
+}
+
+# The nearest pad above a register that has a faster master and is not in
+# the list tried, or ""
+proc pad_to_speed {inst tried} {
+    global pad_faster
+    foreach pad [pads_above $inst] {
+        if {[$pad getName] ni $tried && [dict exists $pad_faster [[$pad getMaster] getName]]} {
+            return $pad
+        }
     }
     return ""
 }
@@ -297,18 +315,14 @@ puts [format "ECO insertion start: latest register clock %.3f ns at %s, setup %.
 for {set round 0} {$round < $insertion_rounds && $latest > $insertion_target} {incr round} {
     set cell_name [get_full_name [get_cells -of_objects $latest_pin]]
     set inst [[block] findInst [string map {[ \\[ ] \\]} $cell_name]]
-    set pad [expr {$inst eq "NULL" ? "" : [pad_above $inst]}]
-    if {$pad eq "" || [$pad getName] in $insertion_tried} {
-        puts "ECO insertion stops at $cell_name: [expr {$pad eq "" ? "no pad above it" : "[$pad getName] tried already"}]"
+    set pad [expr {$inst eq "NULL" ? "" : [pad_to_speed $inst $insertion_tried]}]
+    if {$pad eq ""} {
+        puts "ECO insertion stops at $cell_name: no pad above it left with a faster master"
         break
     }
     set pad_name [$pad getName]
     lappend insertion_tried $pad_name
     set master [[$pad getMaster] getName]
-    if {![dict exists $pad_faster $master]} {
-        puts "ECO insertion stops at $pad_name: no shorter cell than $master"
-        break
-    }
     set faster [dict get $pad_faster $master]
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
     $pad swapMaster [[ord::get_db] findMaster $faster]
@@ -318,7 +332,7 @@ for {set round 0} {$round < $insertion_rounds && $latest > $insertion_target} {i
         $pad swapMaster [[ord::get_db] findMaster $master]
         puts [format "ECO insertion %s %s>%s not kept: setup %.3f>%.3f ns" $pad_name \
             [short_master $master] [short_master $faster] $setup_before $setup_after]
-        break
+        continue
     }
     lappend insertion_changes [format "%s %s>%s (%.3f>%.3f ns, setup %.3f>%.3f ns)" $pad_name \
         [short_master $master] [short_master $faster] $latest $new_latest $setup_before $setup_after]
@@ -340,9 +354,9 @@ foreach line $insertion_changes {
 # -0.21 ns on its own estimate in each of A's rounds. On A's final database
 # (STA probe, routed parasitics), making clkbuf_pad_656, the
 # clkdlybuf4s15_1 above lane 0's dyn, a clkbuf_2 took the worst slack from
-# -0.230 to -0.186 ns and the total from -5.192 to -3.355 ns. So the pad
-# nearest above each start register of a failing path, worst first, takes
-# the next faster master of pad_faster (a pad is never taken out here) as
+# -0.230 to -0.186 ns and the total from -5.192 to -3.355 ns. So the
+# nearest pad above each start register of a failing path that has a
+# faster master, worst first, takes the next of pad_faster as
 # long as the worst slack stays and the total gains launch_gain, and the
 # register's clock stays above the latest register clock less
 # launch_skew (the clock report's skew limit is 0.6 ns). Hold is repaired
@@ -372,8 +386,8 @@ proc speed_launch_pads {} {
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
             continue
         }
-        set pad [pad_above $inst]
-        if {$pad eq "" || [$pad getName] in $tried} {
+        set pad [pad_to_speed $inst $tried]
+        if {$pad eq ""} {
             continue
         }
         lappend tried [$pad getName]
