@@ -19,12 +19,12 @@ net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification.
 
-The abstract and the timing models in ``views/`` come from run r25 B, the
-layout of the present RTL, whose whole sign-off run (B2) gave SIGNOFF PASS:
+The abstract and the timing models in ``views/`` come from run r25 B3, the
+layout of the present RTL, whose whole sign-off run gave SIGNOFF PASS:
 setup and hold meet at every corner and every port meets its budget (run
-record r25, section 6). Two of the project's own targets are missed, the
-core_clk insertion delay and the clock trunk's and reserved tracks' rules
-of manufacture; section 11 lists them. The abstract is identical to the one
+record r25, section 8). One of the project's own targets is missed, the
+clock trunk's and reserved tracks' rules of manufacture; section 11 lists
+it. The abstract is identical to the one
 before. The figures in the tables below name the run they come from, and
 those of runs before r24 were made on the RTL before the arithmetic of the
 dogf Interface Specification, sections 5.2 and 6.3, was changed; the
@@ -253,16 +253,16 @@ Target                     Output
 ==============
 
 The misses that matter to the chip are given in the table below, for run
-r25 B (the present RTL, views/) and for the release run at 8a1704a, which
+r25 B3 (the present RTL, views/) and for the release run at 8a1704a, which
 ended with SIGNOFF OPEN.
 
 =====================  ===========================================  ======================================
-Item                   Run r25 B (B2)                               Release 1.0
+Item                   Run r25 B3                                   Release 1.0
 =====================  ===========================================  ======================================
-Setup                  met at ss_100C_1v60 (+0.026 ns)              -0.194 ns on 29 core endpoints
+Setup                  met at ss_100C_1v60 (+0.018 ns)              -0.194 ns on 29 core endpoints
 meas_ready             met against its 8.2 ns outside budget        -0.263 ns
-Hold                   met at every corner (+0.080 ns at ff)         met (+0.030 ns at ff_n40C_1v95)
-core_clk tree          3.054 ns insertion (target 3.0), 0.515 skew  3.084 ns insertion, 0.497 ns skew
+Hold                   met at every corner (+0.081 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
+core_clk tree          2.993 ns insertion, 0.456 ns skew            3.084 ns insertion, 0.497 ns skew
 Router markers         none (routing check)                         1,140
 DRC                    clean                                        397 deck violations
 LVS                    clean                                        120 shorts, some to vccd1 or vssd1
@@ -270,7 +270,7 @@ Antenna                none                                         114 nets
 Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit
 =====================  ===========================================  ======================================
 
-The project's manufacturability check fails on run r25 B as on every run
-before it: 786.39 um of clock trunk wire below met3, where the trunk's rule
+The project's manufacturability check fails on run r25 B3 as on every run
+before it: 911.79 um of clock trunk wire below met3, where the trunk's rule
 allows none, and 325 signal wire shapes in the reserved met4 tracks, the
-stubs to the SRAMs' edge pins (run record r25, section 6).
+stubs to the SRAMs' edge pins (run record r25, section 8).

@@ -33,6 +33,11 @@ B1         fff36d5    14       ``make signoff SIGNOFF_ARGS=--record`` on B's
                                main checkout; stopped in the project's
                                checks (section 5)
 B2         caa132f    14       the same after the npc stage (section 6)
+B3         39823b1    10, 14   B's build folder up to the route, the ECO, npc,
+                               final, GDS and hand-off stages at 39823b1's
+                               flow (worktree), then ``make signoff
+                               SIGNOFF_ARGS=--record`` in a clone of main
+                               at 39823b1 (section 8)
 probes     (none)     1-2      STA sessions on run r24 A's final database
                                (sections 2 and 3)
 =========  =========  =======  ================================================
@@ -306,20 +311,79 @@ Power (tt)             142.6 mW            141.27 mW
 7. Open
 =======
 
-- core_clk insertion is 3.054 ns at u_resolve.job[1], over the 3.0 ns
-  target. The ECO's insertion step took only the pad nearest above the
-  latest register; there clkbuf_pad_993 and clkbuf_pad_825 are clkbuf_2
-  (the fastest pad master), under clkbuf_pad_290, a clkdlybuf4s25_1 of
-  0.516 ns. A step that takes the nearest pad with a faster master was
-  written afterwards and is not part of run B.
-- The clock trunk's wire below met3 (786.39 um) and the 325 reserved-track
-  shapes, the stubs to the SRAMs' edge pins, as in every run before.
+- In B2, core_clk insertion is 3.054 ns at u_resolve.job[1], over the 3.0
+  ns target; run B3 (section 8) takes it to 2.993 ns.
+- The clock trunk's wire below met3 (B3 911.79 um, B2 786.39 um) and
+  the reserved-track shapes (B3 325, B2 325), the stubs to the
+  SRAMs' edge pins, as in every run before.
 - Main's flow has not run as a whole from a clean checkout: B ran its
-  stages in a worktree from an empty build folder, with the ECO and the npc
-  stage at later commits than the route, and the sign-off in the main
-  checkout.
+  stages in a worktree from an empty build folder, B3 its ECO and later
+  stages on B's route in another, and the sign-offs ran in the main
+  checkout (B1, B2) and in a clone of main (B3).
 - The npc stage's rule is the and2_0 geometry read from the kit's GDS; it
   does not look for other cells whose npc leaves a notch beside a
   neighbour. No other was found by the DRC in B.
 - The rtl group rests 3 of 24,212 compare points (the multiplier's step
   counters) on random cycles, as its note says.
+
+8. Run B3: the Insertion Step
+=============================
+
+B2's clock report missed core_clk insertion (3.054 ns at u_resolve.job[1]
+against 3.0 ns). The ECO's insertion step had stopped at once in B: it took
+only the pad nearest above the latest register, and there clkbuf_pad_993
+and clkbuf_pad_825 are clkbuf_2, the fastest pad master, under
+clkbuf_pad_290, a clkdlybuf4s25_1 of 0.516 ns. The step now takes the
+nearest pad above the latest register that has a faster master, and passes
+over a pad whose change is not kept; the launch pad step chooses its pad
+the same way (39823b1).
+
+Run B3 ran that ECO on a copy of B's build folder up to the route (12
+threads less the sign-off and a CI check beside it: ``make npc final gds
+release-views final-picture THREADS=10`` in a worktree at 39823b1's flow;
+the ECO ran again from the route, since its content stamp changed). The
+change's insertion step made seven pads faster::
+
+   ECO insertion clkbuf_pad_290 clkdlybuf4s25_1>clkdlybuf4s15_1 (3.048>3.016 ns, setup 0.024>0.024 ns)
+   ...
+   ECO insertion clkbuf_pad_403 clkdlybuf4s25_1>clkdlybuf4s15_1 (3.006>3.004 ns, setup 0.024>0.024 ns)
+   ECO insertion stops at u_moment.u_queue.g_slot[0].g_entry[1].value[31]$_DFF_P_: no pad above it left with a faster master
+
+and the rounds went::
+
+   ECO round 1 antenna_nets 129 slew_pins 8 capacitance_pins 0 setup_wns_ns -0.004 hold_wns_ns 0.080
+   ECO round 2 antenna_nets 6 slew_pins 0 capacitance_pins 0 setup_wns_ns 0.030 hold_wns_ns 0.079
+   ECO round 3 antenna_nets 1 slew_pins 0 capacitance_pins 0 setup_wns_ns 0.029 hold_wns_ns 0.080
+   ECO round 4 antenna_nets 1 slew_pins 0 capacitance_pins 0 setup_wns_ns 0.018 hold_wns_ns 0.080
+   ECO round 5 antenna_nets 1 slew_pins 0 capacitance_pins 0 setup_wns_ns 0.018 hold_wns_ns 0.080
+   ECO round 6 antenna_nets 0 slew_pins 0 capacitance_pins 0 setup_wns_ns 0.018 hold_wns_ns 0.080
+
+(3,498 s). The npc stage made the same 13 and2_0 cells and2_1 and ended
+clean at round 1 (+0.018 ns, 517 s). The clock report on B3's final
+database::
+
+   PASS  core_clk.insertion   2.993 ns at u_moment.u_queue.g_slot\[0\].g_entry\[1\].value\[31\]$_DFF_P_/CLK (limit 3.0 ns)
+   PASS  core_clk.skew        0.456 ns, earliest 2.537 ns at u_ingest.meas_ready$_DFF_PN0_/CLK (limit 0.6 ns)
+   PASS  obj_clk.insertion    1.509 ns (limit 3.0 ns)
+   PASS  obj_clk.skew         0.097 ns (limit 0.6 ns)
+
+The sign-off ran as ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a
+fresh clone of main at 39823b1 with B3's build folder and views; the
+hand-off views were built again there (the clone's files were newer than
+them) and equal the ones released from the worktree (rebuilt passes).
+signoff/pending held only the manufacturing row::
+
+   PASS  drc          3 of 3 items passed, 2239 s
+   SIGNOFF PASS dogf: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup at ss is +0.018 ns, hold at ff +0.081 ns, meas_ready
++0.342 ns, the worst slew at ss 0.63 ns, the clock pin slew at
+tt 121.4 ps, power 141.25 mW and the drop 1.06 mV.
+runs/signoff.csv and views/ are B3's. The project's checks in the same run:
+the Liberty, LEF, scan and reset checks pass, the clock report passes
+(core_clk 2.993 ns and 0.456 ns; obj_clk 1.509 ns and
+0.097 ns), and the manufacturability check fails on 911.79 um of
+trunk wire below met3 in 427 shapes and 325
+reserved-track shapes (padding held on all 9509 padded cells).
+
+The routed layout of B3 is in runs/r25_B3_final.png.

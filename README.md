@@ -12,29 +12,32 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Run r25 B is the layout of main's RTL and flow (caa132f).** It was
-built from an empty build folder in a worktree: `make route` at 4e7c1da,
-the closing ECO at fff36d5 and the npc stage, final stage, GDS and hand-off
-views at caa132f (12 threads; runs/r25_register_names.rst). `make signoff
-SIGNOFF_ARGS=--record` on its build folder in the main checkout at caa132f
-(run B2) gave **SIGNOFF PASS: every sign-off group passes**, and
-runs/signoff.csv and views/ (Liberty; the
-LEF is unchanged) are B2's. Setup meets at ss (+0.026 ns), hold at ff
-(+0.080 ns), meas_ready meets its budget, and the rtl, drc, antenna, lvs
-and electrical groups pass. Three changes took run r24 A's open items:
-synthesis reads unpacked arrays as registers, so that flops keep names of
-their own and the `rtl` group can match them (4e7c1da); the ECO checks the
-output port branches on each round's extraction, speeds the pads above
-failing launch registers, no longer takes pads out (which left a false
-endpoint in the session's timer) and runs up to six timing rounds
-(14245ab, fff36d5); and the npc stage makes an and2_0 with a neighbour at
-its npc tab an and2_1 (caa132f), after B's first sign-off (B1) failed drc
-on two npc.2 notches. The project's clock report still fails on core_clk
-insertion (3.054 ns at u_resolve.job[1] against 3.0 ns), and the
-manufacturability check on the trunk wire below met3 (786.39 um) and the
-reserved tracks (325 shapes); the Liberty, LEF, scan and reset
-checks pass. Figures below that name no r25 run come from earlier RTL or
-flows.
+**Run r25 B3 is the layout of main's RTL and flow (39823b1).** Its
+stages up to the route ran in run r25 B from an empty build folder (a
+worktree, `make route` at 4e7c1da, 12 threads); the closing ECO, the npc
+stage, the final stage, GDS and hand-off views ran again at 39823b1's flow
+(runs/r25_register_names.rst, sections 4 to 8). `make signoff
+SIGNOFF_ARGS=--record` on its build folder in a clone of main at 39823b1
+(run B3) gave **SIGNOFF PASS: every sign-off group passes**, and
+runs/signoff.csv and views/ (Liberty; the LEF is unchanged) are B3's.
+Setup meets at ss (+0.018 ns), hold at ff (+0.081 ns),
+meas_ready meets its budget (+0.342 ns), and the rtl, drc, antenna,
+lvs and electrical groups pass. The project's clock report passes too
+(core_clk insertion 2.993 ns, skew 0.456 ns), and so do the
+Liberty, LEF, scan and reset checks; the manufacturability check still
+fails on the clock trunk's wire below met3 (911.79 um) and the
+reserved tracks (325 shapes), a row of signoff/pending. The
+changes since run r24 A: synthesis reads unpacked arrays as registers, so
+that flops keep names of their own and the `rtl` group can match them
+(4e7c1da); the ECO checks the output port branches on each round's
+extraction, speeds the pads above failing launch registers, never takes a
+pad out (which left a false endpoint in the session's timer), runs up to
+six timing rounds (14245ab, fff36d5) and speeds the nearest pad with a
+faster master above the latest registers (39823b1); and the npc stage
+makes an and2_0 with a neighbour at its npc tab an and2_1 (caa132f). Run
+B2, the same route with the ECO of fff36d5 and the npc stage, also gave
+SIGNOFF PASS, with core_clk insertion at 3.054 ns. Figures below that name
+no r25 run come from earlier RTL or flows.
 
 **Release 1.0** is commit 9560e58 (tag `release-1.0`), built by the
 clean-checkout `make signoff` run at commit 8a1704a (runs/release-1.0.rst),
@@ -132,6 +135,10 @@ a clean checkout.
 
 Runs behind the figures:
 
+- **r25 B3**: run B's build folder up to the route, the ECO, npc, final,
+  GDS and hand-off stages at 39823b1's flow (worktree, 10 threads), then
+  `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clone of main at
+  39823b1 (runs/r25_register_names.rst section 8).
 - **r25 B2**: an empty build folder in a worktree, `make route` at 4e7c1da,
   the ECO at fff36d5, the npc, final, GDS and hand-off stages at caa132f
   (12 threads), then `make signoff THREADS=14 SIGNOFF_ARGS=--record` on
@@ -206,27 +213,27 @@ every figure through an SRAM is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | about 36,000 | 37,798 after synthesis (r25 B, unpacked arrays as registers); 37,793 after synthesis (r24 A, with the resolution unit's five dividers); 34,148 before the arithmetic changed | r25 B2, caa132f; r24 A, 3155e85; release, 8a1704a |
-| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r25 B2: meets, +0.026 ns (signoff run); r24 A (new RTL): -0.230 ns on 45 of 19,164 endpoints (lane dyn to labeler pair_label); meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | r25 B2: meets, +0.080 ns at ff; r24 A: meets, +0.080 ns at ff; meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | r25 B2: all meet (meas_ready +0.340 ns, its register on a branch of its own at 2.418 ns); r24 A: meas_ready -0.148 ns, the other ports meet; all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
+| Setup at ss_100C_1v60, 12.658 ns and 20 ns | WNS >= 0 | r25 B3: meets, +0.018 ns; r25 B2: meets, +0.026 ns (signoff run); r24 A (new RTL): -0.230 ns on 45 of 19,164 endpoints (lane dyn to labeler pair_label); meets in r23 Q (+0.003 ns; `signoff run --only`, ten groups); r23 P -0.031 ns on 2 endpoints; r23 O -0.215 ns on 13 of 18,550 endpoints (labeler carry_valid to pair_label); r22 M -0.454 ns on 110 (labeler to pair_label; r22 L the same); r18 B -0.323 ns on 94; r21 K -0.411 ns on 102, r21 I -0.469 ns on 99; r20 F -0.400 ns on 134; r20 F3 -0.412 ns on 102; r17 P -0.323 ns; r17 clean -0.361 ns; release -0.194 ns | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 P, worktree; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | r25 B3: meets, +0.081 ns at ff; r25 B2: meets, +0.080 ns at ff; r24 A: meets, +0.080 ns at ff; meets, +0.080 ns in r23 O and r22 M (r18 B +0.081 ns; r15 H: -0.025 ns at ff) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Port budgets from the clock pins | 8.2 ns outside (meas_*), 9.0 ns (obj_*) | r25 B3: all meet (meas_ready +0.342 ns); r25 B2: all meet (meas_ready +0.340 ns, its register on a branch of its own at 2.418 ns); r24 A: meas_ready -0.148 ns, the other ports meet; all meet (meas_ready +0.081 ns); r20 F: meas_ready -0.097 ns, its register clocked 0.178 ns later; r20 F3 -0.090 ns; r21 I, K, r22 M and r23 O meet (meas_ready's register on a clock branch of its own, 2.654 ns estimated against 2.871) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 I, 96071f2; r21 K, 104e72c |
 | Frame time | best frame x lanes <= 4,096 | 512 x 8 = 4,096 | bench at 3155e85 (r15 H the same) |
 | Object list latency | <= 2,400 core_clk cycles | 1,323 (workload figure); 1,552 at most over the bench runs (review_b); 976 before the arithmetic changed | bench at 3155e85; r15 H |
 | Outline | height / width 1.33, die area <= 7,121,000 um2 | 2314.02 x 3077.28 um (1.3298), 7,120,887 um2 | r15 H |
 | Starting utilization | 45% | 45.05% at the floorplan | runs/freeze.rst |
-| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | r25 B2: 3.054 ns (over), 0.515 ns routed (clock report); r24 A: 3.094 ns (over), 0.435 ns routed (clock report); 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
-| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | r25 B2: 1.510 ns, 0.099 ns; r24 A: 1.473 ns, 0.091 ns; 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Clock pin slew at tt | 150 ps | r25 B2: meets (clocks check, 121.2 ps); r24 A: meets (clocks check, 121.9 ps); meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Slew at ss | 0.75 ns | r25 B2: meets (electrical check, worst 0.630 ns); r24 A: meets (electrical check); meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
-| Static IR drop | 3% per rail, 4 mW per SRAM | r25 B2: passes (1.06 mV); r24 A: passes (1.06 mV); passes (ir check) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, r22 M, r18 B |
-| Power | recorded | r25 B2: 141.27 mW; r24 A: 142.6 mW; 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967 |
-| Scan | eight balanced chains | 7,819 flops in chains of 977 and 978, shift passes on all 8 chains of the final netlist (r25 B2); 7,819 flops in chains of 977 and 978, shift passes on the stitched netlist (r24 A, 3155e85); 8 x 952 flops, shift passes on all 8 chains of the final netlist | r25 B2, caa132f; r24 A, 3155e85; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Clock trunk below met3 | none | r25 B2: 786.39 um in 325 shapes; r24 A: 1,094.55 um in 254 shapes; 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
-| Padding | one site beside every scan flop, full adder, mux4 | r25 B2: held on all 9,509; r24 A: held on all 9,532; held on all 9,342 cells | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
-| Reserved met4 tracks | no block shape | r25 B2: 325 signal wire shapes; r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
-| Routing | clean | r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| DRC | clean | r25 B2: clean (r25 B1: 2 npc.2 at and2_0 cells, section 5 of its record); r24 A: clean; clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r25 B2, caa132f; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
-| LVS | clean | r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
-| Antennas | none | r25 B2: none; r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (core_clk) | 3.0 ns, 0.6 ns | r25 B3: 2.993 ns, 0.456 ns routed (clock report passes); r25 B2: 3.054 ns (over), 0.515 ns routed (clock report); r24 A: 3.094 ns (over), 0.435 ns routed (clock report); 2.978 ns, 0.465 ns routed (clock report, r23 O); r22 M and r21 K 2.981 ns, 0.469 ns; r21 I 3.001 ns, 0.491 ns; r20 F 3.041 ns, 0.518 ns; r18 B 2.940 ns, 0.470 ns | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
+| Insertion delay, skew (obj_clk) | 3.0 ns, 0.6 ns | r25 B3: 1.509 ns, 0.097 ns; r25 B2: 1.510 ns, 0.099 ns; r24 A: 1.473 ns, 0.091 ns; 1.603 ns, 0.122 ns routed (r23 O); r22 M 1.602 ns, 0.122 ns; r21 K 1.601 ns, 0.120 ns; r20 F 1.676 ns, 0.203 ns; r18 B 1.579 ns, 0.135 ns | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Clock pin slew at tt | 150 ps | r25 B3: meets (clocks check, 121.4 ps); r25 B2: meets (clocks check, 121.2 ps); r24 A: meets (clocks check, 121.9 ps); meets (r15 H: 180.31 ps on one obj_clk leaf); r20 F: 175.87 ps on 7 obj_clk leaf pins, a diode left on their leaf net (main's ECO moves such diodes with the far register, e926093; r20 F3 meets); r21 I, K, r22 M and r23 O meet (clocks check) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Slew at ss | 0.75 ns | r25 B3: meets (electrical check, worst 0.63 ns); r25 B2: meets (electrical check, worst 0.630 ns); r24 A: meets (electrical check); meets (r16 K: 7 SRAM data pins over, worst 0.853 ns); r20 F: 15 pins over, worst 0.872 ns, and one SRAM output at 42.28 fF against 27.56 fF (main's ECO buffers such pins, 3405a76, e926093; r20 F3 meets); r21 I: 2 pins at 0.778 ns and r22 L: 16 pins, worst 0.795 ns, left by the route after the last slew repair (the antenna-only round mends them since 6a2b0ad); r21 K, r22 M and r23 O meet; r23 Q: 8 pins of a scan-enable net at 0.753 ns after the last round's diodes and route (runs/r23_slow_cells.rst section 5) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 Q, e962b7b; r23 O, 39d7967; r22 M, 6a2b0ad; r22 L, 2c6b65f; r18 B, 4b99836; r20 F, 3ba2452; r20 F3, e82e4ba; r21 K, 104e72c |
+| Static IR drop | 3% per rail, 4 mW per SRAM | r25 B3: passes (1.06 mV); r25 B2: passes (1.06 mV); r24 A: passes (1.06 mV); passes (ir check) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, r22 M, r18 B |
+| Power | recorded | r25 B3: 141.25 mW; r25 B2: 141.27 mW; r24 A: 142.6 mW; 139.3 mW at tt_025C_1v80 (r22 M 139.4 mW, r18 B 139.2 mW) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967 |
+| Scan | eight balanced chains | shift passes on all 8 chains of r25 B3's final netlist; 7,819 flops in chains of 977 and 978, shift passes on all 8 chains of the final netlist (r25 B2); 7,819 flops in chains of 977 and 978, shift passes on the stitched netlist (r24 A, 3155e85); 8 x 952 flops, shift passes on all 8 chains of the final netlist | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Clock trunk below met3 | none | r25 B3: 911.79 um in 427 shapes; r25 B2: 786.39 um in 325 shapes; r24 A: 1,094.55 um in 254 shapes; 629.57 um in 350 shapes in r23 O (r23 P 657.12 um, r23 Q 660.32 um); 621.92 um in 345 shapes in r22 M, nearly all on trunk nets that the ECO routes again (63.93 um after the route stage; routing them before the signal nets, with their neighbours cleared, kept 382.20 um in probes, runs/r22_eco_slew_round.rst section 4); 695.69 um in 372 shapes in r21 K and 514.61 um in 267 in r21 I (the ECO's insertion step routes more rib nets again in K), 443.77 um in 250 in r20 F3 (r18 B 2,471.91 um in 1,076): the detailed router's joins of met3 to pins on met1 and met2; pin access stacks are counted apart | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F3, e82e4ba; r18 B, 4b99836 |
+| Padding | one site beside every scan flop, full adder, mux4 | r25 B3: held on all 9509; r25 B2: held on all 9,509; r24 A: held on all 9,532; held on all 9,342 cells | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836 |
+| Reserved met4 tracks | no block shape | r25 B3: 325 signal wire shapes; r25 B2: 325 signal wire shapes; r24 A: 327 signal wire shapes; 320 signal wire shapes on tracks that cross an SRAM in r23 O, r22 M, r21 K and I (r20 F 323, r18 B 325), the met4 stubs to the SRAMs' edge pins (no via from met3 fits under them, runs/r19_trunk_diodes.rst section 4); 259 of 629 tracks free edge to edge, 258 open in the LEF | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r20 F, 3ba2452; r18 B, 4b99836 |
+| Routing | clean | r25 B3: clean; r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: 30 markers and 4 shorts on two slew buffer nets routed over SRAMs on met3) (release: 1,140 markers; r15 H: 25 open trunk nets) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| DRC | clean | r25 B3: clean; r25 B2: clean (r25 B1: 2 npc.2 at and2_0 cells, section 5 of its record); r24 A: clean; clean, r23 O, r22 M and L, r18 B and r20 F (r21 I: 129 spacing errors on those two nets; r21 K not run) (release: 397; r15 H: 1 npc.2) | r25 B3, 39823b1; r25 B2, caa132f; r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452 |
+| LVS | clean | r25 B3: clean; r25 B2: clean; r24 A: clean; clean, r23 O, r22 M and L, r18 B, r20 F and r21 K (r21 I: shorts on two slew buffer nets over SRAMs; release: 120 shorts; r15 H: 25 opens) | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r18 B, 4b99836; r20 F, 3ba2452; r21 K, 104e72c |
+| Antennas | none | r25 B3: none; r25 B2: none; r24 A: 1 net (net31562, met1 ratio 820.94 against 400); none in r23 O, r22 M and L and in r21 K (SRAM pins whose diodes the router joins above met3 now get a buffer); r21 I: 6 nets at buffers that stood for standard cell pins; r20 F and F3: 1 net at an SRAM address pin; none in r18 B | r25 B3, 39823b1; r25 B2, caa132f; r24 A, 3155e85 (ECO 4afd670); r23 O, 39d7967; r22 M, 6a2b0ad; r21 K, 104e72c; r21 I, 96071f2; r20 F, 3ba2452; r18 B, 4b99836 |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.3% branches | bench at 3155e85 (release the same) |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 100% (the same two survivors as in release 1.0 and r15 E) | bench at 3155e85 |
 
@@ -338,23 +345,21 @@ widened pair_label memory); the ECO checks the output ports' register
 branches on each round's extraction, speeds the pads above failing launch
 registers, never takes a pad out, and runs six timing rounds before its
 antenna-only rounds; the npc stage makes an and2_0 with a neighbour at its
-npc tab an and2_1. Run B2: SIGNOFF PASS, 30 groups.
+npc tab an and2_1; the insertion step speeds the nearest pad with a
+faster master above the latest registers. Runs B2 and B3: SIGNOFF PASS,
+30 groups; B3's clock report passes (core_clk 2.993 ns).
 
 Open (the open sign-off checks and the manufacturability misses are also rows of `signoff/pending`):
 
-- Run r25 B2 passes the sign-off (SIGNOFF PASS), but two of the project's
-  own targets are missed: core_clk insertion is 3.054 ns at
-  u_resolve.job[1] against 3.0 ns (the ECO's insertion step took only the
-  pad nearest above the latest register, a clkbuf_2, while a
-  clkdlybuf4s25_1 stands above it), and the manufacturability check fails
-  on the clock trunk's wire below met3 (786.39 um) and 325 reserved-track
-  shapes. Both are rows of signoff/pending. Its cell count, 37,798, is 5%
+- Run r25 B3 passes the sign-off (SIGNOFF PASS) and the clock report, but
+  the manufacturability check fails on the clock trunk's wire below met3
+  (911.79 um) and 325 reserved-track shapes, a row of
+  signoff/pending. Its cell count, 37,798 in the sign-off's count, is 5%
   over the planned 36,000; its starting utilization is 0.4542.
-- Main's flow has not run as a whole from a clean checkout: run B ran its
-  stages in a worktree from an empty build folder, with the ECO and the
-  npc stage at later commits than the route (the stages before carry the
-  same content), and the sign-off in the main checkout.
-- Clock trunk wire below met3: 786.39 um in r25 B2, 621.92 um in r22 M (695.69 um in r21 K),
+- Main's flow has not run as a whole from a clean checkout: runs B and B3
+  ran its stages in worktrees, B3 from B's route (the stages before carry
+  the same content), and the sign-off in a clone of main.
+- Clock trunk wire below met3: 911.79 um in r25 B3, 786.39 um in r25 B2, 621.92 um in r22 M (695.69 um in r21 K),
   nearly all on trunk nets that the ECO routes again, among them leaf nets
   that round 0's useful-skew buffers turn into trunk nets. Routing those
   nets in detail before the signal nets, even with the neighbours' wires
