@@ -17,7 +17,9 @@ safety-processor interface on its east edge. It is a hard block on sky130hd,
 2314.020 um by 3077.280 um, with ten SRAM macros, one supply and one ground
 net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
-dogf Block Specification.
+dogf Block Specification. The block is not signed off, because the
+manufacturability check fails and the flow has not run as a whole from a
+clean checkout.
 
 The abstract and the timing models in ``views/`` come from run r25 B3, the
 layout of the present RTL, whose whole sign-off run gave SIGNOFF PASS:

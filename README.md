@@ -12,7 +12,9 @@ kit SRAMs, to be closed at 79 MHz (core_clk) with a 50 MHz object port
 
 ![Routed dogf block of release 1.0](doc/images/dogf_routed_small.png)
 
-**Run r25 B3 is the layout of main's RTL and flow (39823b1).** Its
+**Run r25 B3 is the layout of main's RTL and flow (39823b1).** The
+block is not signed off, because the manufacturability check fails and
+the flow has not run as a whole from a clean checkout. Its
 stages up to the route ran in run r25 B from an empty build folder (a
 worktree, `make route` at 4e7c1da, 12 threads); the closing ECO, the npc
 stage, the final stage, GDS and hand-off views ran again at 39823b1's flow
