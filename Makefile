@@ -4,7 +4,11 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-THREADS      ?= 8
+# The layout depends on the thread count from the global route stage on,
+# and the committed views come from a run at 10 threads: another count
+# builds a different layout, whose Liberty models the rebuilt group finds
+# changed.
+THREADS      ?= 10
 export THREADS
 
 DESIGN       := dogf
