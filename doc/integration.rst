@@ -18,15 +18,17 @@ safety-processor interface on its east edge. It is a hard block on sky130hd,
 net on met5, and signals on met1 to met4. The behaviour at the ports is
 given in the dogf Interface Specification, and the implementation in the
 dogf Block Specification. The block is not signed off, because the
-manufacturability check fails and the flow has not run as a whole from a
-clean checkout.
+manufacturability check fails and no clean-checkout run has yet given
+SIGNOFF PASS.
 
-The abstract and the timing models in ``views/`` come from run r25 B3, the
-layout of the present RTL, whose whole sign-off run gave SIGNOFF PASS:
-setup and hold meet at every corner and every port meets its budget (run
-record r25, section 8). One of the project's own targets is missed, the
-clock trunk's and reserved tracks' rules of manufacture; section 11 lists
-it. The abstract is identical to the one
+The abstract and the timing models in ``views/`` come from run r26 clean,
+main's whole flow from a clean checkout of the present RTL (run record
+r26). Its sign-off passed every group but the one that compares the
+committed views with the rebuilt ones, since the views committed then
+were an earlier run's: setup and hold meet at every corner and every port
+meets its budget. Two of the project's own targets are missed, the core_clk
+insertion target by 7 ps and the clock trunk's and reserved tracks' rules
+of manufacture; section 11 lists them. The abstract is identical to the one
 before. The figures in the tables below name the run they come from, and
 those of runs before r24 were made on the RTL before the arithmetic of the
 dogf Interface Specification, sections 5.2 and 6.3, was changed; the
@@ -81,8 +83,8 @@ specification's targets for each tree are 3.0 ns insertion and 0.6 ns skew
 at ss_100C_1v60 (dogf Block Specification, section 8.1).
 
 The insertion delay and skew that the chip's tree must balance against are
-given in the table below, from the clock pin to the block's sinks, for the
-release run at 8a1704a, whose routed database the views come from. The
+given in the table below, from the clock pin to the block's sinks, for run
+r26 clean, whose routed database the views come from. The
 worst insertion and the skew are the project's clock report at the slow
 corner; the means are the sign-off's mean clock arrival at the port
 registers, at each corner.
@@ -90,12 +92,12 @@ registers, at each corner.
 =========  ============  ===================  ===============  ============  ==========
 Clock      Corner        Insertion (ns)       Skew (ns)        Run           Parasitics
 =========  ============  ===================  ===============  ============  ==========
-core_clk   ss_100C_1v60  3.084 (mean 2.744)   0.497            release 1.0   Routed
-core_clk   tt_025C_1v80  mean 1.537                            release 1.0   Routed
-core_clk   ff_n40C_1v95  mean 1.025                            release 1.0   Routed
-obj_clk    ss_100C_1v60  1.337 (mean 1.243)   0.090            release 1.0   Routed
-obj_clk    tt_025C_1v80  mean 0.675                            release 1.0   Routed
-obj_clk    ff_n40C_1v95  mean 0.439                            release 1.0   Routed
+core_clk   ss_100C_1v60  3.007 (mean 2.716)   0.449            r26 clean     Routed
+core_clk   tt_025C_1v80  mean 1.527                            r26 clean     Routed
+core_clk   ff_n40C_1v95  mean 1.028                            r26 clean     Routed
+obj_clk    ss_100C_1v60  1.506 (mean 1.378)   0.097            r26 clean     Routed
+obj_clk    tt_025C_1v80  mean 0.750                            r26 clean     Routed
+obj_clk    ff_n40C_1v95  mean 0.486                            r26 clean     Routed
 =========  ============  ===================  ===============  ============  ==========
 
 The Liberty models time every port from the clock pins, so their arcs
@@ -139,9 +141,10 @@ two-entry skid buffer inside the block takes the word that arrives while the
 registered ready falls. The handshake stays plain valid/ready.
 
 Because the core_clk insertion counts inside the 4.078 ns, the tree to the
-meas_ready flop (2.837 ns at ss in release 1.0) leaves about 1.24 ns for the
-flop and its wire to the pin. In release 1.0 the flop stands 417 um from its
-pin's buffer and misses the budget by 0.263 ns (section 11).
+meas_ready flop must arrive early. In run r26 clean the flop has a clock
+branch of its own, its clock arrives at 2.436 ns at ss against a mean of
+2.716 ns at the port registers, and the port meets its budget with
+0.320 ns to spare.
 
 The scan ports are timed in shift mode by the shift mode's SDC, which is
 delivered with the views.
@@ -175,8 +178,8 @@ The supply pins vccd1 and vssd1 are horizontal met5 straps across the whole
 block, 56 of each, 3.2 um wide. The chip grid connects to them on met5, and
 met5 carries no signal.
 
-The static drop measured in the release run at 8a1704a is given in the
-table below (total power 134.2 mW at tt_025C_1v80). It was
+The static drop measured in run r26 clean is given in the table below
+(total power 141.27 mW at tt_025C_1v80). It was
 analysed with the block fed at its met5 pins, 4 mW per SRAM macro and the
 standard-cell activity of the workload run.
 
@@ -255,16 +258,16 @@ Target                     Output
 ==============
 
 The misses that matter to the chip are given in the table below, for run
-r25 B3 (the present RTL, views/) and for the release run at 8a1704a, which
-ended with SIGNOFF OPEN.
+r26 clean (the present RTL, views/) and for the release run at 8a1704a,
+which ended with SIGNOFF OPEN.
 
 =====================  ===========================================  ======================================
-Item                   Run r25 B3                                   Release 1.0
+Item                   Run r26 clean                                Release 1.0
 =====================  ===========================================  ======================================
-Setup                  met at ss_100C_1v60 (+0.018 ns)              -0.194 ns on 29 core endpoints
+Setup                  met at ss_100C_1v60 (+0.089 ns)              -0.194 ns on 29 core endpoints
 meas_ready             met against its 8.2 ns outside budget        -0.263 ns
 Hold                   met at every corner (+0.081 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
-core_clk tree          2.993 ns insertion, 0.456 ns skew            3.084 ns insertion, 0.497 ns skew
+core_clk tree          3.007 ns insertion, 0.449 ns skew            3.084 ns insertion, 0.497 ns skew
 Router markers         none (routing check)                         1,140
 DRC                    clean                                        397 deck violations
 LVS                    clean                                        120 shorts, some to vccd1 or vssd1
@@ -272,7 +275,8 @@ Antenna                none                                         114 nets
 Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit
 =====================  ===========================================  ======================================
 
-The project's manufacturability check fails on run r25 B3 as on every run
-before it: 911.79 um of clock trunk wire below met3, where the trunk's rule
-allows none, and 325 signal wire shapes in the reserved met4 tracks, the
-stubs to the SRAMs' edge pins (run record r25, section 8).
+The core_clk insertion of run r26 clean is 7 ps over the 3.0 ns target.
+The project's manufacturability check fails on run r26 clean as on every
+run before it: 827.05 um of clock trunk wire below met3, where the trunk's
+rule allows none, and 325 signal wire shapes in the reserved met4 tracks,
+the stubs to the SRAMs' edge pins (run record r26, sections 4 and 5).
