@@ -25,8 +25,9 @@ The abstract and the timing models in ``views/`` come from run r26 clean,
 main's whole flow from a clean checkout of the present RTL (run record
 r26). Its sign-off passed every group but the one that compares the
 committed views with the rebuilt ones, since the views committed then
-were an earlier run's: setup and hold meet at every corner and every port
-meets its budget. Two of the project's own targets are missed, the core_clk
+were an earlier run's; signed off again with these views (run r26 S),
+its build folder passes every group. Setup and hold meet at every corner
+and every port meets its budget. Two of the project's own targets are missed, the core_clk
 insertion target by 7 ps and the clock trunk's and reserved tracks' rules
 of manufacture; section 11 lists them. The abstract is identical to the one
 before. The figures in the tables below name the run they come from, and

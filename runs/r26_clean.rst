@@ -156,3 +156,22 @@ They were single OpenROAD sessions; they changed nothing.
 So the spine's crowded drivers and the route_clock stage's markers there
 give more than half of the figure. This was read, not tried: no run has
 spread those drivers or routed the marker nets on the clock layers alone.
+
+6. Sign-off Again with Its Own Views (Run S)
+============================================
+
+Once views/ held this run's models (commit 80145df), the clone was brought
+to 9dc2f82 and ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran
+again on the same build folder; no stage was built again, since the
+stages' content stamps were unchanged. It ran from 10:47 to 11:58 UTC
+and gave **SIGNOFF PASS** (``SIGNOFF PASS dogf: 30 passed; not
+applicable: frozen, levels, faults, record``), with ``rebuilt`` passing
+its 4 items and the figures of section 3 unchanged (runs/signoff.csv did
+not change). The project's checks gave the results of section 4 again:
+Liberty, LEF, scan and reset pass, the manufacturability check and the
+clock report fail (``SIGN-OFF FAILED: check-manufacturing clock-report``).
+
+This is the sign-off of the layout that main's flow builds from a clean
+checkout at 10 threads, but not a whole clean-checkout run: the block is
+signed off only when one such run gives SIGNOFF PASS and the project's
+checks pass.

@@ -82,3 +82,4 @@ r25_B1,fff36d5,final,0.026,0,0.080,0,2,,unpacked arrays as registers (4e7c1da); 
 r25_B2,caa132f,final,0.026,0,0.080,0,0,696893,B1's database through the npc stage (13 and2_0 made and2_1; round 1 clean at +0.026); make signoff --record: SIGNOFF PASS (30 groups); clock report fails (core_clk insertion 3.054); manufacturing fails (786.39 um; 325); Liberty LEF scan reset pass; views/ and runs/signoff.csv
 r25_B3,39823b1,final,0.018,0,0.081,0,0,,B's route; ECO of 39823b1 (insertion step takes the nearest pad with a faster master: 7 pads) rounds -0.004 +0.030 +0.029 +0.018 +0.018 +0.018; npc 13 cells; make signoff --record in a clone: SIGNOFF PASS (30 groups); clock report passes (core_clk insertion 2.993); manufacturing fails (911.79 um; 325); Liberty LEF scan reset pass; views/ and runs/signoff.csv
 r26_clean,6c7ec60,final,0.089,0,0.081,0,0,696858,fresh clone with an empty build folder; make signoff THREADS=10 --record from synthesis (3 h 49 min); route 49 markers and 122 antenna nets; ECO rounds +0.012 +0.084 +0.084 +0.089 +0.089 (ended at round 5 clean); npc 13 cells; SIGNOFF FAIL: 29 groups pass and rebuilt fails (views/ then B3's; now this run's); clock report fails (core_clk insertion 3.007); manufacturing fails (827.05 um; 325); Liberty LEF scan reset pass
+r26_S,9dc2f82,final,0.089,0,0.081,0,0,696858,r26 clean's build folder in its clone at 9dc2f82 (views/ from r26 clean); make signoff THREADS=10 --record with no stage built again: SIGNOFF PASS (30 groups); clock report fails (core_clk insertion 3.007); manufacturing fails (827.05 um; 325); Liberty LEF scan reset pass

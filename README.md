@@ -23,7 +23,10 @@ SIGNOFF PASS. Run r26 clean's sign-off passed 29 groups and failed one,
 which differ from the ones it built by more than 1%. views/ and
 runs/signoff.csv now come from run r26 clean, and the Makefile's default
 thread count is 10, so that `make signoff` repeats it; a second clean run
-has not been made. Run r26 clean also misses the core_clk insertion
+has not been made. Run r26 S, `make signoff THREADS=10
+SIGNOFF_ARGS=--record` on r26 clean's build folder in its clone at
+9dc2f82 (nothing was built again), gave **SIGNOFF PASS: every sign-off
+group passes**. Run r26 clean also misses the core_clk insertion
 target by 7 ps (3.007 ns). That miss and the manufacturability one are
 rows of signoff/pending.
 
@@ -90,8 +93,9 @@ Open (the manufacturability and core_clk insertion misses are rows of signoff/pe
   cross an SRAM; a via from met3 onto such a pin inside the macro does not
   fit the kit's rules (runs/r19_trunk_diodes.rst section 4).
 - **No clean-checkout SIGNOFF PASS.** Run r26 clean failed only `rebuilt`,
-  against run r25 B3's views; views/ is now r26 clean's, and no clean run
-  has been made since.
+  against run r25 B3's views; views/ is now r26 clean's, and its build
+  folder signed off again at 9dc2f82 passes every group (run r26 S), but
+  no whole clean run has been made since.
 - **core_clk insertion** 3.007 ns against 3.0 ns in run r26 clean (run r25
   B3, on another route of the same RTL: 2.993 ns). The ECO's insertion step
   found no faster pad master left above the latest registers.
