@@ -163,7 +163,7 @@ spread those drivers or routed the marker nets on the clock layers alone.
 Once views/ held this run's models (commit 80145df), the clone was brought
 to 9dc2f82 and ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran
 again on the same build folder; no stage was built again, since the
-stages' content stamps were unchanged. It ran from 10:47 to 11:58 UTC
+stages' content stamps were unchanged. It ran from 11:04 to 11:58 UTC
 and gave **SIGNOFF PASS** (``SIGNOFF PASS dogf: 30 passed; not
 applicable: frozen, levels, faults, record``), with ``rebuilt`` passing
 its 4 items and the figures of section 3 unchanged (runs/signoff.csv did
