@@ -167,7 +167,7 @@ signoff-early: $(FLOW_DIR)/place.odb
 # Continuous integration
 ci: model cases-current check-cell-rebuild check-cell-rebuild-bad signoff-function check-reset check-reset-bad \
     ci-place check-scan check-scan-bad \
-    check-pin-order check-pin-order-bad signoff-early
+    check-pin-order check-pin-order-bad signoff-early check-antenna-gds-bad
 
 #------------------------------------------------------------------------------
 # Scan
@@ -347,7 +347,7 @@ check-pin-order-bad: $(FLOW_DIR)/place.odb
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-.PHONY: check-scan-final check-manufacturing check-manufacturing-bad clock-report signoff
+.PHONY: check-scan-final check-manufacturing check-manufacturing-bad check-antenna-gds check-antenna-gds-bad clock-report signoff
 
 check-manufacturing: $(FLOW_DIR)/final.odb
 	MANUFACTURING_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_manufacturing.tcl \
@@ -360,6 +360,34 @@ check-manufacturing-bad: $(FLOW_DIR)/final.odb
 	for item in clock.trunk padding.cells reserved.tracks; do \
 	  grep -q "^FAIL  $$item " $(FLOW_DIR)/reports/manufacturing_bad.rpt || { echo "not caught: $$item"; exit 1; }; \
 	done
+
+# Antenna ratios on the stream itself, the cells' and SRAMs' layouts
+# included (scripts/check_antenna_gds.py)
+PYTHON_EXE   ?= python3
+TECH_LEF     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+check-antenna-gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(FLOW_DIR)/final.gds --top $(DESIGN) --tlef $(TECH_LEF) \
+	  --threads $(THREADS) --report $(FLOW_DIR)/reports/antenna_gds.rpt
+
+# The check must fail on the small streams of tests/cases that break the
+# rule, on the layers where they break it, and pass the one that keeps it.
+check-antenna-gds-bad:
+	@mkdir -p build/antenna_cases
+	$(PYTHON_EXE) tests/cases/antenna_gds_cases.py build/antenna_cases
+	rm -f build/antenna_cases/status.new; \
+	for case in long_met4 diode_met1 diode_above; do \
+	  status=0; \
+	  $(PYTHON_EXE) scripts/check_antenna_gds.py --gds build/antenna_cases/$$case.gds --top top --tlef $(TECH_LEF) \
+	    --layers met1,met2,met3,met4 --threads 1 --report build/antenna_cases/$$case.rpt > build/antenna_cases/$$case.log || status=$$?; \
+	  echo "$$case $$status" >> build/antenna_cases/status.new; \
+	done; mv build/antenna_cases/status.new build/antenna_cases/status
+	grep -qx "long_met4 1" build/antenna_cases/status
+	grep -q "VIOLATION net_a on met4" build/antenna_cases/long_met4.rpt
+	grep -qx "diode_met1 0" build/antenna_cases/status
+	grep -qx "diode_above 1" build/antenna_cases/status
+	grep -q "VIOLATION net_a on met3" build/antenna_cases/diode_above.rpt
+	! grep -q "VIOLATION net_a on met4" build/antenna_cases/diode_above.rpt
 
 clock-report: $(FLOW_DIR)/final.odb
 	CLOCK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/clock_report.tcl | tee $(FLOW_DIR)/reports/clock_report.rpt
@@ -374,7 +402,7 @@ signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(SYNTH_DIR)/$(DESIGN).v
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in check-liberty check-liberty-bad check-lef check-lef-bad check-scan-final check-reset check-manufacturing check-manufacturing-bad clock-report; do \
+	for check in check-liberty check-liberty-bad check-lef check-lef-bad check-scan-final check-reset check-manufacturing check-manufacturing-bad check-antenna-gds check-antenna-gds-bad clock-report; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \

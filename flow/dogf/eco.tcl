@@ -447,26 +447,27 @@ proc antenna_report_pins {report_file} {
     return $found
 }
 
-# An SRAM input pin whose net breaks the antenna rule although diodes stand
-# on it from an earlier repair gets a buffer beside it instead of another
-# diode: the buffer's output then drives the short wire to the pin, and the
-# long wire ends at the buffer's input, whose gate (0.2475 um2 on a buf_4)
-# is four times the 0.06 um2 that the flow's LEF copy gives an SRAM input.
-# In run r20 F3 net23001 to u_bank4's addr0[4] kept breaking the met3
-# side-area rule (459.20 against 400) through five rounds with 15 diodes:
-# the router joined them and the driver's met4 to the pin's 16 um met3 piece
-# only above met3, so no diode protected that piece. Run r21 I buffered
-# standard cell pins the same way, and the violation moved to the buffer's
-# input, whose gate is no larger: 5 of the 6 nets left after its last round
-# ended at such a buffer, some after a chain of three. So only SRAM (block)
-# pins are buffered. Clock nets and clock pins are left to the diodes, since
-# a buffer there would change the tree, and so is a pin whose setup slack
-# could not take a buffer's delay.
+# An input pin whose net breaks the antenna rule although diodes stand on it
+# from an earlier repair gets a buffer beside it instead of more diodes: the
+# buffer's output then drives the short wire to the pin, and the long wire
+# ends at the buffer's input. Diodes alone seldom serve, since the first
+# raises a met layer's limit from 400 to about 2,780 and each further one by
+# only 174 (the technology LEF's curve), while the repair gives a gate ten
+# at most; a buffer's input gate instead divides the ratio. So an SRAM pin
+# (0.06 um2 in the flow's LEF copy) gets a buf_4 (0.2475 um2), and a cell's
+# pin a buf_8 (0.7425 um2, three to six times a register's data input),
+# under which a met4 piece that joins its driver may be some 1,300 um long.
+# The buffers' own inputs are left to the diodes, so that buffers don't
+# chain. Clock nets and clock pins are left to the diodes too, since a buffer
+# there would change the tree, and so is a pin whose setup slack could not
+# take a buffer's delay.
 set antenna_buffer_master sky130_fd_sc_hd__buf_4
+set antenna_cell_buffer_master sky130_fd_sc_hd__buf_8
 set antenna_buffer_slack  0.5
 proc buffer_antenna_pins {report_file} {
-    global antenna_buffer_master antenna_buffer_slack eco_round diode_master
-    set master [[ord::get_db] findMaster $antenna_buffer_master]
+    global antenna_buffer_master antenna_cell_buffer_master antenna_buffer_slack eco_round diode_master
+    set block_master [[ord::get_db] findMaster $antenna_buffer_master]
+    set cell_master  [[ord::get_db] findMaster $antenna_cell_buffer_master]
     set count 0
     set lines {}
     foreach item [antenna_report_pins $report_file] {
@@ -487,7 +488,8 @@ proc buffer_antenna_pins {report_file} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             flow_error "antenna report names $pin_name on $net_name, not a connected pin"
         }
-        if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL" ||
+            [string match eco_antbuf_* [$inst getName]]} {
             continue
         }
         # The slew mending runs first and may have moved the pin onto a new
@@ -522,8 +524,10 @@ proc buffer_antenna_pins {report_file} {
         }
         if {[[$inst getMaster] isBlock]} {
             lassign [$iterm getAvgXY] ok x y
+            set master $block_master
         } else {
             lassign [$inst getLocation] x y
+            set master $cell_master
         }
         set index "${eco_round}_$count"
         build_buffer $master eco_antbuf_$index eco_antnet_$index $net [list $iterm] [expr {round($x)}] [expr {round($y)}]

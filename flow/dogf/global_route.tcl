@@ -12,6 +12,28 @@ set_dont_use sky130_fd_sc_hd__probec_*
 file mkdir $build_dir/reports
 set dbu [[block] getDbUnitsPerMicron]
 
+#------------------------------------------------------------------------------
+# The diode's antenna model
+#------------------------------------------------------------------------------
+# The kit's cell LEF gives sky130_fd_sc_hd__diode_2's DIODE pin an
+# ANTENNAGATEAREA of 0.4347 um2 beside its ANTENNADIFFAREA of 0.4347 um2, but
+# the cell's layout has no gate: poly over diffusion joined to the pin
+# measures 0 um2 in the kit's GDS, and every other input pin of the library
+# measures its LEF gate area (KLayout, poly and diffusion of each cell joined
+# from the pin's li1 shape through licon). With the LEF's value the antenna
+# check and the diode repair count each diode as gate area too, so a diode
+# seems to lower a net's ratio as much as it raises the limit, and nets the
+# check passes break the rule in the stream (scripts/check_antenna_gds.py).
+# The pin's antenna model is therefore made anew, without a gate area,
+# before any antenna check or repair; the database keeps it from here on,
+# and the diffusion area, which the mterm holds apart from the model, stays.
+set diode_mterm [[[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] findMTerm DIODE]
+if {$diode_mterm eq "NULL"} {
+    flow_error "no DIODE pin on sky130_fd_sc_hd__diode_2"
+}
+$diode_mterm createDefaultAntennaModel
+puts "ANTENNA diode model: sky130_fd_sc_hd__diode_2/DIODE counts diffusion only"
+
 # The shared stage report estimates placement parasitics first, so routing
 # reports through this one, which keeps the parasitics in force.
 proc report_routed_timing {stage} {
@@ -167,16 +189,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 #------------------------------------------------------------------------------
 # Antennas
 #------------------------------------------------------------------------------
-# The ratio margin leaves room for the detailed router's own detours. Diodes
-# only, because a jumper is built on the layer above and met5 carries no
-# signal. No slew repair follows: in run r08 a repair after the diodes strung
+# The ratio margin leaves room for the detailed router's own detours. A
+# met1 to met3 piece over the limit may get a jumper on the layer above,
+# which cuts the piece at its gate; a met4 piece can't, since met5 carries no
+# signal, and gets diodes. Diodes alone seldom serve with the diode's true
+# model: the first raises a met layer's limit from 400 to about 2,780 and
+# each further one by only 174, and the repair gives a gate ten at most.
+# No slew repair follows: in run r08 a repair after the diodes strung
 # nine buffers on one labeler net (-3.3 ns), and a diode's load is a small
 # part of any repaired net's. With the diodes ahead of the repair instead,
 # the estimate that the repair needs stopped the stage with EST-0104.
 set diode_master sky130_fd_sc_hd__diode_2
 
 apply_padding
-repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+repair_antennas $diode_master -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
 apply_padding
 detailed_placement

@@ -314,6 +314,13 @@ foreach name [lsort -dictionary [lmap bterm [[block] getBTerms] {$bterm getName}
     puts $lef "  PIN $name"
     puts $lef "    DIRECTION [$bterm getIoType] ;"
     puts $lef "    USE [$bterm getSigType] ;"
+    # An input pin states a gate area, so that the chip's antenna check and
+    # repair judge the nets into the block: without one, a pin that no gate
+    # of the chip's own shares is never judged at all. The value is the small
+    # one the flow gives an SRAM input, not the gates that the pin reaches.
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"} {
+        puts $lef "    ANTENNAGATEAREA 0.06 ;"
+    }
     foreach bpin [$bterm getBPins] {
         set layers {}
         foreach box [$bpin getBoxes] {
