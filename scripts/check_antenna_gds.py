@@ -24,7 +24,7 @@
 # Top-level wires carry their DEF net name as property 1 (KLayout's LEF/DEF
 # reader, as flow/gds.py streams them); the check names each piece by it.
 # Each piece over its limit is a line of the report, and the check fails on
-# any. A layer that can't be read, a tech LEF without the rule, or a piece
+# any; each layer's line also names the piece nearest its limit. A layer that can't be read, a tech LEF without the rule, or a piece
 # with gates but no name stops it with an error.
 
 import argparse
@@ -157,12 +157,15 @@ def check_layer(layout, top, metal, rules, labels, threads):
     thickness, points = rules[metal]
     rows = []
     pieces = 0
+    worst = None
     for net in top_circuit.each_net():
         wire = l2n.shapes_of_net(net, metal_regions[metal], False)
         if wire.is_empty():
             continue
         name = net.name
-        if name in ("vccd1", "vssd1") or name.startswith("vccd1,") or name.startswith("vssd1,"):
+        # The supply nets carry no gate of their own; the tie cells' outputs
+        # join them inside the cells, so their names may come along.
+        if {"vccd1", "vssd1"} & set(name.split(",")):
             continue
         gate_area = l2n.shapes_of_net(net, gate, True).merged().area() * 1e-6
         if gate_area == 0:
@@ -173,12 +176,14 @@ def check_layer(layout, top, metal, rules, labels, threads):
         diff_area = l2n.shapes_of_net(net, source_drain, True).merged().area() * 1e-6
         ratio = side / gate_area
         limit = pwl(points, diff_area)
+        if worst is None or ratio / limit > worst[2] / worst[3]:
+            worst = (name or "(unnamed)", metal, ratio, limit)
         if ratio > limit:
             if not name:
                 box = wire.bbox()
                 fail(f"{metal}: a piece over its limit without a net name at {box}")
             rows.append((name, metal, ratio, limit, gate_area, diff_area, side))
-    return rows, pieces
+    return rows, pieces, worst
 
 
 def main():
@@ -212,9 +217,11 @@ def main():
     failed = 0
     for metal in metals:
         start = time.time()
-        rows, pieces = check_layer(layout, top, metal, rules, labels, args.threads)
+        rows, pieces, worst = check_layer(layout, top, metal, rules, labels, args.threads)
         rows.sort(key=lambda row: row[2] / row[3], reverse=True)
-        lines.append(f"{metal}: {pieces} pieces with gates, {len(rows)} over the limit ({time.time() - start:.0f} s)")
+        nearest = "" if worst is None else \
+            f", nearest {worst[0]} at {100 * worst[2] / worst[3]:.0f}% of its limit ({worst[2]:.0f} against {worst[3]:.0f})"
+        lines.append(f"{metal}: {pieces} pieces with gates, {len(rows)} over the limit{nearest} ({time.time() - start:.0f} s)")
         for name, layer, ratio, limit, gate_area, diff_area, side in rows:
             lines.append(f"  VIOLATION {name} on {layer}: ratio {ratio:.0f} against {limit:.0f}"
                          f" (side area {side:.2f} um2, gate {gate_area:.4f} um2, diffusion {diff_area:.4f} um2)")
