@@ -127,11 +127,12 @@ clean:
 model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/
 
-# The committed cases are what the generator writes
+# The committed cases are what the generator writes; the bad-input scripts
+# beside them (*.tcl, *.sed, *.py) are not the model's
 cases-current:
 	@rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases > build/cases/gen.log
-	diff -r -x '*.tcl' -x '*.sed' build/cases tests/cases -q --exclude gen.log
+	diff -r -x '*.tcl' -x '*.sed' -x '*.py' build/cases tests/cases -q --exclude gen.log
 
 # Four-state reset simulation of the synthesised netlist
 check-reset: $(SYNTH_DIR)/$(DESIGN).v
