@@ -21,19 +21,23 @@ dogf Block Specification. The block is not signed off, because the
 manufacturability check fails and no clean-checkout run has yet given
 SIGNOFF PASS.
 
-The abstract and the timing models in ``views/`` come from run r26 clean,
-main's whole flow from a clean checkout of the present RTL (run record
-r26). Its sign-off passed every group but the one that compares the
-committed views with the rebuilt ones, since the views committed then
-were an earlier run's; signed off again with these views (run r26 S),
-its build folder passes every group. Setup and hold meet at every corner
-and every port meets its budget. Two of the project's own targets are missed, the core_clk
-insertion target by 7 ps and the clock trunk's and reserved tracks' rules
-of manufacture; section 11 lists them. The abstract is identical to the one
-before. The figures in the tables below name the run they come from, and
-those of runs before r24 were made on the RTL before the arithmetic of the
-dogf Interface Specification, sections 5.2 and 6.3, was changed; the
-ports, pins and outline are the same.
+The abstract and the timing models in ``views/`` come from run r28
+(run record r28), whose stages from the global route on were built by the
+present flow; the stages before it are those of a fresh clone of the
+present RTL, whose inputs to them are unchanged. Its sign-off passed every
+group but the one that compares the committed views with the rebuilt
+ones, since the views committed then were an earlier run's; signed off
+again with these views (run r28 S), its build folder passes every group.
+Setup and hold meet at every corner and every port meets its budget. The
+antenna ratios of the final GDS, measured with the cells' and SRAMs'
+layouts, are within the technology LEF's limits (section 10). Two of the
+project's own targets are missed, the core_clk insertion target by 31 ps
+and the clock trunk's and reserved tracks' rules of manufacture; section
+11 lists them. The abstract differs from the one before only by the
+antenna gate area on its inputs. The figures in the tables below name the
+run they come from, and those of runs before r24 were made on the RTL
+before the arithmetic of the dogf Interface Specification, sections 5.2
+and 6.3, was changed; the ports, pins and outline are the same.
 
 2. Ports
 ========
@@ -85,7 +89,7 @@ at ss_100C_1v60 (dogf Block Specification, section 8.1).
 
 The insertion delay and skew that the chip's tree must balance against are
 given in the table below, from the clock pin to the block's sinks, for run
-r26 clean, whose routed database the views come from. The
+r28, whose routed database the views come from. The
 worst insertion and the skew are the project's clock report at the slow
 corner; the means are the sign-off's mean clock arrival at the port
 registers, at each corner.
@@ -93,12 +97,12 @@ registers, at each corner.
 =========  ============  ===================  ===============  ============  ==========
 Clock      Corner        Insertion (ns)       Skew (ns)        Run           Parasitics
 =========  ============  ===================  ===============  ============  ==========
-core_clk   ss_100C_1v60  3.007 (mean 2.716)   0.449            r26 clean     Routed
-core_clk   tt_025C_1v80  mean 1.527                            r26 clean     Routed
-core_clk   ff_n40C_1v95  mean 1.028                            r26 clean     Routed
-obj_clk    ss_100C_1v60  1.506 (mean 1.378)   0.097            r26 clean     Routed
-obj_clk    tt_025C_1v80  mean 0.750                            r26 clean     Routed
-obj_clk    ff_n40C_1v95  mean 0.486                            r26 clean     Routed
+core_clk   ss_100C_1v60  3.031 (mean 2.732)   0.443            r28           Routed
+core_clk   tt_025C_1v80  mean 1.536                            r28           Routed
+core_clk   ff_n40C_1v95  mean 1.033                            r28           Routed
+obj_clk    ss_100C_1v60  1.550 (mean 1.423)   0.099            r28           Routed
+obj_clk    tt_025C_1v80  mean 0.775                            r28           Routed
+obj_clk    ff_n40C_1v95  mean 0.497                            r28           Routed
 =========  ============  ===================  ===============  ============  ==========
 
 The Liberty models time every port from the clock pins, so their arcs
@@ -142,10 +146,10 @@ two-entry skid buffer inside the block takes the word that arrives while the
 registered ready falls. The handshake stays plain valid/ready.
 
 Because the core_clk insertion counts inside the 4.078 ns, the tree to the
-meas_ready flop must arrive early. In run r26 clean the flop has a clock
-branch of its own, its clock arrives at 2.436 ns at ss against a mean of
-2.716 ns at the port registers, and the port meets its budget with
-0.320 ns to spare.
+meas_ready flop must arrive early. In run r28 the flop has a clock
+branch of its own, its clock arrives at 2.528 ns at ss against a mean of
+2.732 ns at the port registers, and the port meets its budget with
+0.218 ns to spare.
 
 The scan ports are timed in shift mode by the shift mode's SDC, which is
 delivered with the views.
@@ -179,8 +183,8 @@ The supply pins vccd1 and vssd1 are horizontal met5 straps across the whole
 block, 56 of each, 3.2 um wide. The chip grid connects to them on met5, and
 met5 carries no signal.
 
-The static drop measured in run r26 clean is given in the table below
-(total power 141.27 mW at tt_025C_1v80). It was
+The static drop measured in run r28 is given in the table below
+(total power 141.33 mW at tt_025C_1v80). It was
 analysed with the block fed at its met5 pins, 4 mW per SRAM macro and the
 standard-cell activity of the workload run.
 
@@ -255,29 +259,47 @@ Target                     Output
                            placed database
 =========================  ================================================================
 
+Each signal input of the LEF states ``ANTENNAGATEAREA 0.06``, so that the
+chip's antenna check and repair judge the nets into the block; without a
+gate area a pin that no gate of the chip shares is never judged. The value
+is a small one, not the area of the gates that each pin reaches inside, and
+the LEF states no diffusion at the outputs. Inside the block, the antenna
+ratios of the final GDS are measured with the cells' and SRAMs' layouts,
+each metal joined only through the layers below it (``make
+check-antenna-gds``); in run r28 every piece is within the technology
+LEF's limit, the nearest a met3 clock rib piece at 92% of it.
+
+The kit's cell LEF gives sky130_fd_sc_hd__diode_2's DIODE pin a gate area
+of 0.4347 um2, which the cell's layout does not have. A chip flow that
+repairs antennas with these diodes counts each one as gate area and passes
+nets that break the rule in the GDS; this block's flow drops that gate
+area from the pin's antenna model before its first antenna check.
+
 11. Open Items
 ==============
 
 The misses that matter to the chip are given in the table below, for run
-r26 clean (the present RTL, views/) and for the release run at 8a1704a,
+r28 (the present RTL and flow, views/) and for the release run at 8a1704a,
 which ended with SIGNOFF OPEN.
 
 =====================  ===========================================  ======================================
-Item                   Run r26 clean                                Release 1.0
+Item                   Run r28                                      Release 1.0
 =====================  ===========================================  ======================================
-Setup                  met at ss_100C_1v60 (+0.089 ns)              -0.194 ns on 29 core endpoints
+Setup                  met at ss_100C_1v60 (+0.083 ns)              -0.194 ns on 29 core endpoints
 meas_ready             met against its 8.2 ns outside budget        -0.263 ns
 Hold                   met at every corner (+0.081 ns at ff)        met (+0.030 ns at ff_n40C_1v95)
-core_clk tree          3.007 ns insertion, 0.449 ns skew            3.084 ns insertion, 0.497 ns skew
+core_clk tree          3.031 ns insertion, 0.443 ns skew            3.084 ns insertion, 0.497 ns skew
 Router markers         none (routing check)                         1,140
 DRC                    clean                                        397 deck violations
 LVS                    clean                                        120 shorts, some to vccd1 or vssd1
-Antenna                none                                         114 nets
+Antenna                none, on the database and on the GDS         114 nets
 Slew, capacitance      none over the limit at ss_100C_1v60          476 and 11 pins over the limit
 =====================  ===========================================  ======================================
 
-The core_clk insertion of run r26 clean is 7 ps over the 3.0 ns target.
-The project's manufacturability check fails on run r26 clean as on every
-run before it: 827.05 um of clock trunk wire below met3, where the trunk's
-rule allows none, and 325 signal wire shapes in the reserved met4 tracks,
-the stubs to the SRAMs' edge pins (run record r26, sections 4 and 5).
+The core_clk insertion of run r28 is 31 ps over the 3.0 ns target (run
+r26 clean, before the flow's antenna change: 7 ps). The project's
+manufacturability check fails on run r28 as on every run before it:
+1,099.82 um of clock trunk wire below met3, where the trunk's rule allows
+none, and 322 signal wire shapes in the reserved met4 tracks, the stubs to
+the SRAMs' edge pins (run record r28, section 5; run record r26, section
+5, for where the trunk wire lay in run r26 clean).

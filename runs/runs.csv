@@ -83,3 +83,6 @@ r25_B2,caa132f,final,0.026,0,0.080,0,0,696893,B1's database through the npc stag
 r25_B3,39823b1,final,0.018,0,0.081,0,0,,B's route; ECO of 39823b1 (insertion step takes the nearest pad with a faster master: 7 pads) rounds -0.004 +0.030 +0.029 +0.018 +0.018 +0.018; npc 13 cells; make signoff --record in a clone: SIGNOFF PASS (30 groups); clock report passes (core_clk insertion 2.993); manufacturing fails (911.79 um; 325); Liberty LEF scan reset pass; views/ and runs/signoff.csv
 r26_clean,6c7ec60,final,0.089,0,0.081,0,0,696858,fresh clone with an empty build folder; make signoff THREADS=10 --record from synthesis (3 h 49 min); route 49 markers and 122 antenna nets; ECO rounds +0.012 +0.084 +0.084 +0.089 +0.089 (ended at round 5 clean); npc 13 cells; SIGNOFF FAIL: 29 groups pass and rebuilt fails (views/ then B3's; now this run's); clock report fails (core_clk insertion 3.007); manufacturing fails (827.05 um; 325); Liberty LEF scan reset pass
 r26_S,9dc2f82,final,0.089,0,0.081,0,0,696858,r26 clean's build folder in its clone at 9dc2f82 (views/ from r26 clean); make signoff THREADS=10 --record with no stage built again: SIGNOFF PASS (30 groups); clock report fails (core_clk insertion 3.007); manufacturing fails (827.05 um; 325); Liberty LEF scan reset pass
+r27_repeat,5774706,final,0.089,0,0.081,0,,,fresh clone with an empty build folder; make gds THREADS=10 (not signed off); repeats r26 clean stage by stage (route 122 antenna nets; ECO rounds +0.012 +0.084 +0.084 +0.089 +0.089); stream antenna check on final.gds: 45 pieces over the limit on 44 nets (met3 21; met4 24)
+r28,1467835,final,0.083,0,0.081,0,0,699822,diode's true antenna model from global route on (stages before it from r27's folder; same inputs); GR 1655 violations; 1247 jumpers; 5123 diodes; route 163 antenna nets; ECO rounds -0.059 +0.030 +0.083 +0.083 (ended round 4 clean; 32 antenna buffers); SIGNOFF FAIL: 29 groups pass and rebuilt fails (views/ then r26's; now this run's); stream antenna check passes; clock report fails (core_clk insertion 3.031); manufacturing fails (1099.82 um; 322); Liberty LEF scan reset pass
+r28_S,73a07a1,final,0.083,0,0.081,0,0,699822,r28's build folder in its clone at 73a07a1 (views/ from r28); make signoff THREADS=10 --record with no stage built again: SIGNOFF PASS (30 groups); stream antenna check passes (nearest met3 piece at 92% of its limit); clock report fails (core_clk insertion 3.031); manufacturing fails (1099.82 um; 322); Liberty LEF scan reset pass

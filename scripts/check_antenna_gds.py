@@ -21,6 +21,10 @@
 #     ANTENNADIFFSIDEAREARATIO curve in the technology LEF at the piece's
 #     diffusion area.
 #
+# Only the side-area rule of met1 to met5 is judged here. li1, which the
+# flow does not route, and the cut layers' area rule are left to
+# check_antennas (the sign-off's antenna group), which reads the LEFs.
+#
 # Top-level wires carry their DEF net name as property 1 (KLayout's LEF/DEF
 # reader, as flow/gds.py streams them); the check names each piece by it.
 # Each piece over its limit is a line of the report, and the check fails on
